@@ -10,10 +10,10 @@ estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -skip_last_gasp
-# Hold is repaired to 5 ps beyond the 8 ps uncertainty of the SDC, at both
-# corners. A wider margin turned thousands of scan paths with a few ps of
-# slack into repair work without changing the sign-off result.
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+# Hold is repaired to HOLD_SLACK_MARGIN beyond the 8 ps uncertainty of the
+# SDC, at both corners. At 5 ps, 24 short scan and register paths still missed
+# hold by up to 6.5 ps at FF with extracted parasitics after routing.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 detailed_placement

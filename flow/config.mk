@@ -90,7 +90,7 @@ export POST_RESIZE_TCL       = $(DPE_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(DPE_FLOW)/detail_place.tcl
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 12
 export DPE_SLVT_LIMIT     = 32
 
 #-------------------------------------------------------------------------------

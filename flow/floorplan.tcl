@@ -114,11 +114,14 @@ put $line0 $line0_x                            $core_ly R0
 put $line1 [expr {$line0_x + [width $line0]}] $core_ly MY
 
 # Ray banks: a 2 x 2 block on the north edge, one channel in from the
-# north-east corner
+# north-east corner. Abutted banks left the lowest read-data pin of the upper
+# bank too close to the bank below for M4 spacing, so the rows are 2.16 um
+# apart, a multiple of both the row height and the M4 pitch.
+set ray_gap   [dbu 2.16]
 set ray_east  [snap_x [expr {$core_ux - $channel - [width $ray1]}]]
 set ray_west  [expr {$ray_east - [width $ray0]}]
 set ray_upper [expr {$core_uy - [height $ray0]}]
-set ray_lower [expr {$ray_upper - [height $ray2]}]
+set ray_lower [expr {$ray_upper - $ray_gap - [height $ray2]}]
 put $ray0 $ray_west $ray_upper R0
 put $ray1 $ray_east $ray_upper MY
 put $ray2 $ray_west $ray_lower R0

@@ -150,6 +150,13 @@ set stitch_chains $fixed
 #-------------------------------------------------------------------------------
 # Stitch
 #-------------------------------------------------------------------------------
+set stitch_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set stitch_core [$stitch_block getCoreArea]
+set stitch_core_x1 [$stitch_core xMin]
+set stitch_core_y1 [$stitch_core yMin]
+set stitch_core_x2 [expr {[$stitch_core xMax] - [$stitch_port_buffer getWidth]}]
+set stitch_core_y2 [expr {[$stitch_core yMax] - [$stitch_port_buffer getHeight]}]
+
 for {set i 0} {$i < 16} {incr i} {
     set chain [lindex $stitch_chains $i]
     if {![llength $chain]} {
@@ -193,9 +200,22 @@ for {set i 0} {$i < 16} {incr i} {
         stitch_drop_tie $tie
         $input connect $previous
     } else {
+        # A tied output got no port buffer, so the tail gets one here
         $bterm disconnect
         stitch_drop_tie $net
-        $bterm connect $previous
+        set port_net [$stitch_block findNet "scan_out\[$i\]"]
+        if {$port_net eq "NULL"} {
+            set port_net [odb::dbNet_create $stitch_block "scan_out\[$i\]"]
+        }
+        $bterm connect $port_net
+        set buffer [odb::dbInst_create $stitch_block $stitch_port_buffer "scan_out_buffer_$i"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        set pin [$bterm getBBox]
+        set x [expr {min(max([$pin xMin], $stitch_core_x1), $stitch_core_x2)}]
+        set y [expr {min(max([$pin yMin], $stitch_core_y1), $stitch_core_y2)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
     puts "scan_stitch: chain $i, [llength $chain] flops"
 }

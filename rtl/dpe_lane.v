@@ -31,10 +31,10 @@ module dpe_lane #(
   localparam S = (12 + LANES - 1) / LANES;
 
   // cycles from in_valid to out_valid
-  localparam LATENCY = S + 7;
+  localparam LATENCY = S + 8;
 
-  // The stage valids are one-hot slot vectors, 9 S + 1 flops in all.
-  localparam RESET_FLOPS  = 9 * S + 1;
+  // The stage valids are one-hot slot vectors, 10 S + 1 flops in all.
+  localparam RESET_FLOPS  = 10 * S + 1;
   localparam RESET_COPIES = (RESET_FLOPS + 31) / 32;
 
   (* keep *) reg [RESET_COPIES-1:0] rst_local;
@@ -82,6 +82,7 @@ module dpe_lane #(
   reg [S-1:0] slot_e;
   reg [S-1:0] slot_f;
   reg [S-1:0] slot_g;
+  reg [S-1:0] slot_h;
 
   always @(posedge clk) begin
     if (rst_front) begin
@@ -106,6 +107,7 @@ module dpe_lane #(
       slot_e    <= {S{1'b0}};
       slot_f    <= {S{1'b0}};
       slot_g    <= {S{1'b0}};
+      slot_h    <= {S{1'b0}};
       out_valid <= 1'b0;
     end
     else begin
@@ -113,7 +115,8 @@ module dpe_lane #(
       slot_e    <= slot_d;
       slot_f    <= slot_e;
       slot_g    <= slot_f;
-      out_valid <= slot_g[S-1];
+      slot_h    <= slot_g;
+      out_valid <= slot_h[S-1];
     end
   end
 
@@ -121,7 +124,7 @@ module dpe_lane #(
   // Clock gates
   //----------------------------------------------------------------------------
 
-  wire lane_active = in_valid | (|select0) | (|slot_b) | (|slot_c) | (|slot_d) | (|slot_e) | (|slot_f) | (|slot_g);
+  wire lane_active = in_valid | (|select0) | (|slot_b) | (|slot_c) | (|slot_d) | (|slot_e) | (|slot_f) | (|slot_g) | (|slot_h);
 
   wire lane_clk;
 
@@ -426,34 +429,44 @@ module dpe_lane #(
   end
 
   //----------------------------------------------------------------------------
-  // Stage G: score and running minimum
+  // Stage G: score
   //----------------------------------------------------------------------------
 
-  // The compare against the minimum is its own three-row sum, so it runs
-  // beside the score adder instead of after it.
-  wire [31:0] score      = score_sum_g + score_carry_g;
-  wire [33:0] score_diff = {2'b00, score_sum_g} + {2'b00, score_carry_g} - {2'b00, out_score};
-  wire        lower      = score_diff[33];
+  // The score add has a stage of its own, because with the compare behind it
+  // the stage missed setup at SS after routing.
+  reg [31:0] score_h;
+  reg [17:0] distance_h;
 
-  reg [3:0] index_g;
+  always @(posedge lane_clk) begin
+    score_h    <= score_sum_g + score_carry_g;
+    distance_h <= distance_g;
+  end
+
+  //----------------------------------------------------------------------------
+  // Stage H: running minimum
+  //----------------------------------------------------------------------------
+
+  wire lower = score_h < out_score;
+
+  reg [3:0] index_h;
   integer   position;
 
   always @(*) begin
-    index_g = 4'd0;
+    index_h = 4'd0;
     for (position = 0; position < S; position = position + 1) begin
-      index_g = index_g | ({4{slot_g[position]}} & slot_index[4 * position +: 4]);
+      index_h = index_h | ({4{slot_h[position]}} & slot_index[4 * position +: 4]);
     end
   end
 
   // Later slots carry higher hypothesis indices, so only a strictly lower
   // score replaces the minimum.
-  wire take = slot_g[0] | (|(slot_g & slot_used) & lower);
+  wire take = slot_h[0] | (|(slot_h & slot_used) & lower);
 
   always @(posedge lane_clk) begin
     if (take) begin
-      out_score    <= score;
-      out_index    <= index_g;
-      out_distance <= distance_g;
+      out_score    <= score_h;
+      out_index    <= index_h;
+      out_distance <= distance_h;
     end
   end
 

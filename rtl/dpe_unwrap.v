@@ -29,7 +29,7 @@ module dpe_unwrap #(
   localparam S = (12 + LANES - 1) / LANES;
 
   // cycles from in_valid to out_valid
-  localparam LATENCY = S + 8;
+  localparam LATENCY = S + 9;
 
   //----------------------------------------------------------------------------
   // Reset copy and clock gate

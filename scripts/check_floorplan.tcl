@@ -33,6 +33,7 @@ set tech      [$placed_db getTech]
 set dbu       [$tech getDbUnitsPerMicron]
 set core      [$block getCoreArea]
 set die       [$block getDieArea]
+set stack_gap [expr {round(2.16 * $dbu)}]
 
 #-------------------------------------------------------------------------------
 # Utilization at the floorplan and outline
@@ -57,6 +58,7 @@ if {abs($aspect / 1.5 - 1.0) > 0.01} {
 #-------------------------------------------------------------------------------
 # A macro is flush if it meets a core edge, or stacks on a flush macro away
 # from that edge (the lower ray banks): the edge they share runs along it.
+# Stacked macros may stand apart by up to the row halo, which no cell enters.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -84,10 +86,13 @@ proc core_edges {box} {
 proc shared_edge {a b} {
     set x_overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
     set y_overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
-    if {$x_overlap > 0 && ([$a yMin] == [$b yMax] || [$a yMax] == [$b yMin])} {
+    set halo $::stack_gap
+    set y_gap [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+    set x_gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+    if {$x_overlap > 0 && $y_gap >= 0 && $y_gap <= $halo} {
         return horizontal
     }
-    if {$y_overlap > 0 && ([$a xMin] == [$b xMax] || [$a xMax] == [$b xMin])} {
+    if {$y_overlap > 0 && $x_gap >= 0 && $x_gap <= $halo} {
         return vertical
     }
     return ""
