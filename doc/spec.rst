@@ -42,8 +42,8 @@ frame's first row, so back-to-back frames sustain exactly ``S`` cycles per pixel
 -----------
 
 Every pixel has the same latency from its last tap beat to its corrected
-distance, and no unit stalls once a pixel has been accepted. The latency is 37
-cycles at 3 lanes and 36 at 4 lanes, within the bound of 40 (section 4). A
+distance, and no unit stalls once a pixel has been accepted. The latency is 38
+cycles at 3 lanes and 37 at 4 lanes, within the bound of 40 (section 4). A
 point leaves a fixed number of cycles after the last beat of its last neighbor
 (section 6), so it leaves one image row plus at most 16 cycles after its
 distance while the source
@@ -288,13 +288,13 @@ Frequency skew                  frequencies 1 and 2 follow frequency 0 by 1 and 
 Wiggling           dpe_wiggle   table read by bin, offset plus slope times fraction         4
 Column offset      dpe_column   offset read ahead from the column tag                       1
 Scale              dpe_scale    phase times range, then the three distances in parallel     3
-Unwrap             dpe_unwrap   ``LANES`` lanes (``dpe_lane``) and the minimum tree         13
-Total                                                                                       37
+Unwrap             dpe_unwrap   ``LANES`` lanes (``dpe_lane``) and the minimum tree         14
+Total                                                                                       38
 Amplitude          dpe_sqrt     successive approximation, delayed to align with the result  parallel
 =================  ===========  ==========================================================  =========
 
-The total is 37 cycles at the 3 lanes of this build, and 36 at 4 lanes, whose
-unwrap takes 12 cycles, against the bound of 40.
+The total is 38 cycles at the 3 lanes of this build, and 37 at 4 lanes, whose
+unwrap takes 13 cycles, against the bound of 40.
 The frequencies share one arctangent, wiggling, column and scale path, one
 frequency a cycle, so the wiggling table is read three times in each slot. The
 scale unit collects the three distances and hands them to the unwrap unit

@@ -77,7 +77,7 @@ define flow_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-FLOW_TARGETS = synth floorplan place cts route final check-floorplan power-sources ir-drop
+FLOW_TARGETS = synth floorplan place cts route final eco check-floorplan power-sources ir-drop
 
 .PHONY: $(FLOW_TARGETS) flow-always
 
@@ -151,6 +151,27 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) clean_finish
 	$(FLOW_ORFS) do-finish
 	$(FLOW_ORFS) do-gds
+
+#-------------------------------------------------------------------------------
+# Timing ECO on the routed database
+#-------------------------------------------------------------------------------
+# The ECO writes the fill stage of its own variant, and the stock final report
+# and GDS steps of that variant follow.
+FLOW_ECO = $(FLOW_WORK)/results/asap7/dpe/eco
+
+eco: $(FLOW_ECO)/6_final.odb
+
+$(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
+	rm -rf $(FLOW_ECO) $(FLOW_WORK)/logs/asap7/dpe/eco $(FLOW_WORK)/reports/asap7/dpe/eco
+	mkdir -p $(FLOW_ECO)
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_1_fill.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $@
+
+$(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/6_1_fill.odb
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-gds
 
 #-------------------------------------------------------------------------------
 # Checks and generated files

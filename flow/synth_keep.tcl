@@ -1,5 +1,5 @@
 #===============================================================================
-# synth_keep.tcl: keep register copies from merging
+# synth_keep.tcl: keep every register under its own name
 #===============================================================================
 # Registers whose reg carries the keep attribute are copies made to hold
 # fanout (lane copies, reset tree leaves). Yosys merges equal flops even with
@@ -12,4 +12,12 @@ yosys select -set kept_cells @kept %ci1:+\[Q\] c:* %i
 yosys simplemap @kept_cells
 yosys select -set kept_bits @kept %ci1:+\[Q\] c:* %i
 yosys setattr -set keep 1 @kept_bits
+yosys select -clear
+
+# Every other flop is kept too, and no state register is recoded. A merged or
+# recoded flop has no partner of its name in the RTL, and the sign-off RTL
+# match then fails on every register behind it.
+yosys select -set flops t:\$*dff*
+yosys setattr -set keep 1 @flops
+yosys setattr -set fsm_encoding \"none\" @flops %co:+\[Q\] w:* %i
 yosys select -clear

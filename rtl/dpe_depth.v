@@ -66,7 +66,7 @@ module dpe_depth #(
   localparam WIGGLE_LATENCY = 4;
   localparam COLUMN_LATENCY = 1;
   localparam SCALE_LATENCY  = 3;
-  localparam UNWRAP_LATENCY = S + 9;
+  localparam UNWRAP_LATENCY = S + 10;
 
   // Must equal LAT_SQRT in dpe_sqrt, which cannot be read across the hierarchy.
   localparam SQRT_LATENCY   = 8;

@@ -29,7 +29,7 @@ module dpe_unwrap #(
   localparam S = (12 + LANES - 1) / LANES;
 
   // cycles from in_valid to out_valid
-  localparam LATENCY = S + 9;
+  localparam LATENCY = S + 10;
 
   //----------------------------------------------------------------------------
   // Reset copy and clock gate
@@ -42,12 +42,22 @@ module dpe_unwrap #(
   end
 
   wire [LANES-1:0] lane_valid;
+  reg              compare_valid;
 
+  wire compare_clk;
   wire result_clk;
+
+  dpe_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (lane_valid[0]),
+    .rst         (rst_local[0]),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
 
   dpe_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (lane_valid[0]),
+    .enable      (compare_valid),
     .rst         (rst_local[0]),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -90,32 +100,71 @@ module dpe_unwrap #(
   //----------------------------------------------------------------------------
 
   // Every pair of lanes is compared at once, and the lane that is lower than
-  // all others is selected. The result is that of a minimum tree, with one
-  // comparator level instead of two to leave room for the long wires from the
-  // lanes. The keys {score, index} are unique, so exactly one lane wins and an
-  // equal score goes to the lower index.
+  // all others is selected. The keys {score, index} are unique, so exactly one
+  // lane wins and an equal score goes to the lower index. The compares and the
+  // select take a stage each, because together they missed setup after global
+  // routing, with the long wires from the lanes.
   wire [LANES*LANES-1:0] lower;
-  wire [LANES-1:0]       winner;
 
   genvar row;
   genvar column;
   generate
     for (row = 0; row < LANES; row = row + 1) begin : g_row
-      wire [35:0] row_key = {lane_score[32 * row +: 32], lane_index[4 * row +: 4]};
-
       for (column = 0; column < LANES; column = column + 1) begin : g_column
-        if (column == row) begin : g_self
-          assign lower[LANES * row + column] = 1'b1;
+        if (row < column) begin : g_compare
+          assign lower[LANES * row + column] = {lane_score[32 * row +: 32], lane_index[4 * row +: 4]}
+                                             < {lane_score[32 * column +: 32], lane_index[4 * column +: 4]};
         end
-        else if (row < column) begin : g_compare
-          assign lower[LANES * row + column] = row_key < {lane_score[32 * column +: 32], lane_index[4 * column +: 4]};
+        else begin : g_unused
+          assign lower[LANES * row + column] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  //----------------------------------------------------------------------------
+  // Compare stage
+  //----------------------------------------------------------------------------
+
+  reg [LANES*LANES-1:0] lower_q;
+  reg [32*LANES-1:0]    score_q;
+  reg [18*LANES-1:0]    distance_q;
+
+  always @(posedge clk) begin
+    if (rst_local[0])
+      compare_valid <= 1'b0;
+    else
+      compare_valid <= lane_valid[0];
+  end
+
+  always @(posedge compare_clk) begin
+    lower_q    <= lower;
+    score_q    <= lane_score;
+    distance_q <= lane_distance;
+  end
+
+  //----------------------------------------------------------------------------
+  // Select stage
+  //----------------------------------------------------------------------------
+
+  wire [LANES*LANES-1:0] beats;
+  wire [LANES-1:0]       winner;
+
+  generate
+    for (row = 0; row < LANES; row = row + 1) begin : g_winner
+      for (column = 0; column < LANES; column = column + 1) begin : g_beats
+        if (column == row) begin : g_self
+          assign beats[LANES * row + column] = 1'b1;
+        end
+        else if (row < column) begin : g_lower
+          assign beats[LANES * row + column] = lower_q[LANES * row + column];
         end
         else begin : g_mirror
-          assign lower[LANES * row + column] = ~lower[LANES * column + row];
+          assign beats[LANES * row + column] = ~lower_q[LANES * column + row];
         end
       end
 
-      assign winner[row] = &lower[LANES * row +: LANES];
+      assign winner[row] = &beats[LANES * row +: LANES];
     end
   endgenerate
 
@@ -127,8 +176,8 @@ module dpe_unwrap #(
     best_score    = 32'd0;
     best_distance = 18'd0;
     for (lane_number = 0; lane_number < LANES; lane_number = lane_number + 1) begin
-      best_score    = best_score    | ({32{winner[lane_number]}} & lane_score[32 * lane_number +: 32]);
-      best_distance = best_distance | ({18{winner[lane_number]}} & lane_distance[18 * lane_number +: 18]);
+      best_score    = best_score    | ({32{winner[lane_number]}} & score_q[32 * lane_number +: 32]);
+      best_distance = best_distance | ({18{winner[lane_number]}} & distance_q[18 * lane_number +: 18]);
     end
   end
 
@@ -140,7 +189,7 @@ module dpe_unwrap #(
     if (rst_local[0])
       out_valid <= 1'b0;
     else
-      out_valid <= lane_valid[0];
+      out_valid <= compare_valid;
   end
 
   always @(posedge result_clk) begin
