@@ -7,19 +7,19 @@ listed in the following table. Timing is at the slow corner (setup) and the fast
 corner (hold); placement runs use ideal clocks and no parasitics. Area is the
 standard-cell area without macros, taps and fill.
 
-=====  ==========  ==========  ===========  =========  =========  ==========  ========  =====  ==========  =====================
-Run    Commit      Stage       LANES        WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)  Record
-=====  ==========  ==========  ===========  =========  =========  ==========  ========  =====  ==========  =====================
-T4     52daa1b     placement   4            -11.9      -48.6      -11.8       n/a       n/a    8,759       lanes-trial.rst
-T3     52daa1b     placement   3            -10.9      -63.7      -13.4       n/a       n/a    7,731       lanes-trial.rst
-P1     c3a68a5     placement   3            -17.0      -154.5     -13.2       n/a       n/a    7,755       place-1.rst
-R1     32c248b     clock tree  3            -14.5      -255.4     +5.0        n/a       n/a    n/a         route-1.rst
-R1     32c248b     glob. route 3            -27.3      -1,637.1   +5.0        0         n/a    n/a         route-1.rst
-R1     32c248b     det. route  3            -14.7      -402.7     -6.5        0         2      8,619       signoff-1.rst
-R2     d30f834     placement   3            -7.1       -22.9      -12.1       n/a       n/a    7,798       route-2.rst
-R2     d30f834     clock tree  3            0.0        0.0        +12.0       n/a       n/a    n/a         route-2.rst
-R2     d30f834     glob. route 3            -28.1      -2,061.2   +12.0       0         n/a    n/a         route-2.rst
-=====  ==========  ==========  ===========  =========  =========  ==========  ========  =====  ==========  =====================
+===  =======  ===========  =====  ========  ========  =========  ========  ===  ==========  ===============
+Run  Commit   Stage        LANES  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  =======  ===========  =====  ========  ========  =========  ========  ===  ==========  ===============
+T4   52daa1b  placement    4      -11.9     -48.6     -11.8      n/a       n/a  8,759       lanes-trial.rst
+T3   52daa1b  placement    3      -10.9     -63.7     -13.4      n/a       n/a  7,731       lanes-trial.rst
+P1   c3a68a5  placement    3      -17.0     -154.5    -13.2      n/a       n/a  7,755       place-1.rst
+R1   32c248b  clock tree   3      -14.5     -255.4    +5.0       n/a       n/a  n/a         route-1.rst
+R1   32c248b  glob. route  3      -27.3     -1,637.1  +5.0       0         n/a  n/a         route-1.rst
+R1   32c248b  det. route   3      -14.7     -402.7    -6.5       0         2    8,619       signoff-1.rst
+R2   d30f834  placement    3      -7.1      -22.9     -12.1      n/a       n/a  7,798       route-2.rst
+R2   d30f834  clock tree   3      0.0       0.0       +12.0      n/a       n/a  n/a         route-2.rst
+R2   d30f834  glob. route  3      -28.1     -2,061.2  +12.0      0         n/a  n/a         route-2.rst
+===  =======  ===========  =====  ========  ========  =========  ========  ===  ==========  ===============
 
 The routed row of R1 gives the sign-off figures (``signoff run`` with extracted
 parasitics, slow corner for setup and fast corner for hold, both modes).
