@@ -450,8 +450,12 @@ def tables_case():
 
 CORNER_RANGES   = (12000, 8000, 6000)
 CORNER_WEIGHTS  = (64, 96, 96)
-CORNER_WRAPS    = ((0, 0, 1), (0, 0, 0), (0, 1, 1), (1, 1, 2), (2, 3, 4), (21, 32, 43),
-                   (1, 2, 2), (1, 2, 3), (2, 3, 5), (2, 4, 5), (3, 4, 6), (3, 5, 6))
+# The ranges repeat every 24,000, so hypotheses a whole number of periods apart
+# tie and the lower index wins. Hypothesis 1 is three periods out, so its
+# candidates carry bit 16. Hypothesis 6 repeats hypothesis 2, so hypothesis 11,
+# the last slot of its lane, wins the band from 16,000 to 18,000.
+CORNER_WRAPS    = ((0, 0, 1), (6, 9, 12), (0, 1, 1), (1, 1, 2), (2, 3, 4), (21, 32, 43),
+                   (4, 7, 9), (1, 2, 3), (2, 3, 5), (2, 4, 5), (3, 4, 6), (3, 5, 6))
 CORNER_WIDTH    = 32
 CORNER_HEIGHT   = 8
 
@@ -543,8 +547,8 @@ def corner_pixels(tables, rng):
     loose.append((dm.SAMPLE_MAX, 3000, 2000, 1900) + phasor_samples([(500, 200), (-300, 400)]))
     loose.append(phasor_samples([(400, -100)]) + (1200, 1100, dm.SAMPLE_MAX, 3800) + phasor_samples([(100, 50)]))
 
-    # amplitude threshold
-    for phasor in ((100, 0), (60, 80), (99, 14), (0, -100)):
+    # amplitude threshold, and an amplitude of exactly 2^12 below full scale
+    for phasor in ((100, 0), (60, 80), (99, 14), (0, -100), (4094, 128)):
         loose.append(phasor_samples([phasor] + phasor_for_distance(8000, 0, tables, 800)[1:]))
 
     # equal scores of hypotheses 1 and 4
@@ -563,8 +567,11 @@ def corner_pixels(tables, rng):
 
     # distance saturation in the edge and center columns
     for (row, column), distance in (((3, 0), 22800), ((4, 31), 23400), ((5, 16), 23990), ((6, 0), 18800),
-                                    ((7, 31), 22200)):
+                                    ((1, 31), 22200)):
         placed[(row, column)] = phasor_samples(phasor_for_distance(distance, column, tables, 1800))
+
+    # hypothesis 11 in the last pixel of the frame, which no pixel follows
+    placed[(CORNER_HEIGHT - 1, CORNER_WIDTH - 1)] = phasor_samples(phasor_for_distance(17000, CORNER_WIDTH - 1, tables, 1800))
 
     # half-millimeter ties of x, y and z in row 0, where the ray components are multiples of 2^10
     for column, modulus, remainder in ((0, 4, 2), (24, 8, 4)):
@@ -664,9 +671,12 @@ def corner_coverage(config, tables, frame, points):
             count("clamped residual", winner_clamped(result, config))
             count("distance at 2^18 - 1", result.distance == dm.DISTANCE_MAX)
             count("amplitude at AMP_MIN", result.amplitude == config.amp_min)
+            count("amplitude at 2^12", result.amplitude == 4096)
             count("residual at RES_MAX", result.residual == config.res_max)
             scores = [dm.hypothesis_score(result.distances, offsets, config.weights)[0] for offsets in config.hypotheses]
             count("hypothesis 1 ties 4 and wins", result.hypothesis == 1 and scores[1] == scores[4])
+            count("winning c_0 at 2^16 or more", result.distances[0] + config.hypotheses[result.hypothesis][0] >= 65536)
+            count("hypothesis 11 wins last pixel", result.hypothesis == 11 and (r, c) == (len(frame) - 1, len(row) - 1))
 
             ray = dm.ray_at(tables.ray, r, c)
             for axis, name in enumerate("xyz"):

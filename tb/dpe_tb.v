@@ -841,6 +841,12 @@ module dpe_tb;
           $display("error: response to %h: hresp %0d in the last cycle, %0d in the one before", req_addr, hresp, first_error);
           bench_fail;
         end
+        // The interface leaves hrdata open on writes. The bench holds it to
+        // zero, so that a write answered as a table read shows.
+        if (req_write && !hresp && hrdata != 32'h0) begin
+          $display("error: OKAY to the write of %h carries hrdata %h, zero expected", req_addr, hrdata);
+          bench_fail;
+        end
       end
       else begin
         if (first_error) begin
@@ -1279,6 +1285,10 @@ module dpe_tb;
       check_registers(1'b1);
       check_tables_kept;
 
+      // short resets across a table read
+      sweep_table_read_reset;
+      check_registers(1'b1);
+
       // the rest of frame 0 is discarded, frame 1 comes whole
       if (src_next >= b1) begin
         $display("error: frame 1 started while the engine was off");
@@ -1287,6 +1297,71 @@ module dpe_tb;
       add_whole_frame(1, b1);
       run_script;
       finish_stream(20000);
+    end
+  endtask
+
+  // Asserts rst_n 'offset' core cycles into the transfer that starts with it,
+  // for the specification's minimum of 2 cycles.
+  task pulse_core_reset;
+    input integer offset;
+    begin
+      @(negedge hclk);
+      #(0.2);
+      repeat (offset) @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      #(2.0 * period_ns);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // Short core resets swept across a wiggling-table read. Each read gets
+  // ERROR, or OKAY with the word as written, and never the data left on the
+  // table bus by a read that the reset cut off.
+  task sweep_table_read_reset;
+    integer k;
+    integer bin;
+    integer other;
+    integer errors;
+    integer reads;
+    begin
+      bin = -1;
+      other = -1;
+      for (k = 255; k >= 0; k = k - 1)
+        if (wiggle_known[k] && wiggle_shadow[k][31:0] != 32'h0)
+          bin = k;
+      for (k = 255; k >= 0; k = k - 1)
+        if (bin >= 0 && wiggle_known[k] && wiggle_shadow[k][31:0] != wiggle_shadow[bin][31:0])
+          other = k;
+      if (other < 0) begin
+        $display("error: the script wrote no two distinct wiggling words for the reset sweep");
+        bench_fail;
+      end
+
+      errors = 0;
+      reads = 0;
+      for (k = 0; k < 32; k = k + 1) begin
+        reg_check(ADDR_WIGGLE + 8 * other, wiggle_shadow[other][31:0]);
+        fork
+          ahb_transfer(1'b0, ADDR_WIGGLE + 8 * bin, 32'h0, HSIZE_WORD, INJECT_NONE, 0);
+          pulse_core_reset(k);
+        join
+        if (ahb_error)
+          errors = errors + 1;
+        else if (ahb_rdata != wiggle_shadow[bin][31:0]) begin
+          $display("error: core reset %0d cycles into a read of wiggling bin %0d: OKAY with %h, %h written",
+                   k, bin, ahb_rdata, wiggle_shadow[bin][31:0]);
+          bench_fail;
+        end
+        else
+          reads = reads + 1;
+        wait_cycles(24);
+      end
+      if (errors == 0 || reads == 0) begin
+        $display("error: the reset sweep gave %0d ERROR and %0d OKAY reads, so it missed the read", errors, reads);
+        bench_fail;
+      end
+      $display("table read reset sweep: %0d ERROR, %0d OKAY", errors, reads);
     end
   endtask
 
@@ -1699,8 +1774,13 @@ module dpe_tb;
     integer b4;
     integer b5;
     integer b6;
+    integer b7;
+    integer b8;
+    integer b9;
     integer first;
     integer accepted;
+    integer k;
+    integer stall;
     begin
       require_small;
       bound_on = 1'b1;
@@ -1769,6 +1849,36 @@ module dpe_tb;
       wait_cycles(100);
       wait_idle(40);
       add_whole_frame(0, b6);
+      src_add_frame(1, b7);
+      src_hold_at = b7;
+      wait_accepted(b7 - 1, 10000);
+      wait_points(10000);
+      wait_idle(40);
+
+      // Two frames without tuser follow an idle abort, so the input discards
+      // them. A second idle abort lands among them and must hold
+      // s_axis_tready low until its token has passed the depth pipeline.
+      src_mem[b7][72] = 1'b0;
+      src_add_frame(0, b8);
+      src_mem[b8][72] = 1'b0;
+      src_add_frame(1, b9);
+      add_whole_frame(1, b9);
+      write_abort;
+      wait_idle(40);
+      src_hold_at = b9;
+      wait_accepted(b7 + 8, 10000);
+      write_abort;
+      wait_accepted(b9 - 1, 10000);
+      stall = 0;
+      for (k = b7 + 9; k < b9; k = k + 1)
+        if (acc_cycle[k] - acc_cycle[k - 1] > stall)
+          stall = acc_cycle[k] - acc_cycle[k - 1];
+      if (stall < depth_latency) begin
+        $display("error: an idle abort held s_axis_tready low for %0d cycles, its token needs %0d",
+                 stall, depth_latency);
+        bench_fail;
+      end
+      $display("idle abort among discarded beats: s_axis_tready low for %0d cycles", stall);
       src_hold_at = NEVER;
       finish_stream(20000);
     end
@@ -1916,7 +2026,7 @@ module dpe_tb;
     staging = 96'h0;
     slot = 3;
     lanes = 4;
-    depth_latency = 35;
+    depth_latency = 37;
     for (i = 0; i < 256; i = i + 1) begin
       wiggle_known[i] = 1'b0;
       column_known[i] = 1'b0;
@@ -1946,7 +2056,7 @@ module dpe_tb;
     reg_read(ADDR_STATUS);
     lanes = ahb_rdata[7:4];
     slot = (12 + lanes - 1) / lanes;
-    depth_latency = (lanes == 4) ? 35 : 36;
+    depth_latency = (lanes == 4) ? 37 : 38;
     if ((lanes != 3 && lanes != 4) || ahb_rdata != {24'h0, lanes[3:0], 4'h0}) begin
       $display("error: STATUS reads %h after reset, 3 or 4 lanes and no flags expected", ahb_rdata);
       bench_fail;
