@@ -2,11 +2,11 @@
 # eco.tcl: timing repair on the routed dpe database
 #===============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
-
+# The project SDC is read once, with the tree built, because the written
+# SDC of the final stage and the project SDC together crash the timer.
 set ::clock_tree_built 1
-source $::env(DPE_SDC)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb eco_start.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -39,6 +39,38 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# A port whose net meets logic with no buffer gets one at the port. Hold
+# repair had buffered every scan input but one, which the stitch left bare.
+set core [$block getCoreArea]
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match TIE* $master]} {
+            set bare 0
+            break
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {double(min(max([$pin xMin], [$core xMin]), [$core xMax])) / $dbu}]
+    set y [expr {double(min(max([$pin yMin], [$core yMin]), [$core yMax])) / $dbu}]
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -location [list $x $y] -buffer_name port_buffer_$name
+    puts "eco: port buffer on [$bterm getName]"
+}
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 0 -skip_last_gasp

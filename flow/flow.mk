@@ -9,6 +9,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES   ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/dpe/base
+FLOW_ECO      = $(FLOW_WORK)/results/asap7/dpe/eco
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/dpe/base
 FLOW_SUMS     = $(FLOW_WORK)/sums
 FLOW_SOURCES ?= $(FLOW_ROOT)/signoff/dpe.power.toml
@@ -157,13 +158,12 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 #-------------------------------------------------------------------------------
 # The ECO writes the fill stage of its own variant, and the stock final report
 # and GDS steps of that variant follow.
-FLOW_ECO = $(FLOW_WORK)/results/asap7/dpe/eco
-
 eco: $(FLOW_ECO)/6_final.odb
 
-$(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
+$(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/constraints/dpe.sdc
 	rm -rf $(FLOW_ECO) $(FLOW_WORK)/logs/asap7/dpe/eco $(FLOW_WORK)/reports/asap7/dpe/eco
 	mkdir -p $(FLOW_ECO)
+	cp $(FLOW_ROOT)/constraints/dpe.sdc $(FLOW_ECO)/eco_start.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_1_fill.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
