@@ -132,7 +132,21 @@ crashed on the first swap otherwise.
    worst slack max 2.0
    worst slack min 0.1
 
-The bare scan input stays, because its buffer needs new wires.
+The bare scan input stays, because its buffer needs new wires. Sign-off on the
+result of this stage (R3E) passed setup and hold at every corner, but found
+35 nets without parasitics, the nets of the swapped cells:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 279 s
+   FAIL  parasitics   0 of 3 items passed, 260 s
+        fail SS: 35 of 65425 loaded nets have no or partial parasitics (unrouted or open?): _01494_, _01495_, ...
+
+The twins differ only in their threshold layers, and a swap by ``swapMaster``
+in a session without the global router keeps every wire. The incremental global
+route that closes the repair removed the detailed wires of the nets it marked
+as changed. Sign-off therefore reads the database of R3, and the ECO stays out
+of the block until the swaps are applied without the global router.
 
 7 Figures
 =========

@@ -13,7 +13,7 @@ Configuration and tables load through a 32-bit AHB-Lite slave on its own clock.
 The block `dpe` is one flat ASAP7 block at 1.0 GHz with eight SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run R1](runs/route-1.png)
+![Routed layout of run R3](runs/route-3.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -23,66 +23,80 @@ a clean checkout to GDS and runs the sign-off command and the project's checks;
 
 ## Status
 
-The block is **not signed off**. It is routed to GDS (run R1), and the first
-`signoff run` on it (S1) ends with the items of `signoff/pending`: setup -14.7 ps
-at the slow corner, hold -6.5 ps at the fast corner in both modes, seven scan
-outputs without a port buffer, two M4 spacing markers at the stacked ray banks,
-and the RTL match of the routed netlist. The figures of S1 are recorded in
-`runs/signoff.csv`. RTL freeze is not declared.
+The block is **not signed off**. The RTL is frozen at commit 04c73a9. Run R3
+takes that RTL from synthesis to GDS with no router violation. The full
+`signoff run` on it (S3) ends in SIGNOFF FAIL: setup misses by 3.0 ps at three
+lane endpoints, one scan input has no port buffer, and three port registers lie
+53.8 ps from the mean clock arrival against 50 ps. Every other check passes,
+the RTL match of the routed netlist and hold at every corner included. These
+three items are in `signoff/pending`. A timing ECO on the routed database
+(`make eco`) that swaps threshold voltage closes setup in sign-off (+2.0 ps),
+but 35 nets of its swapped cells lost their wires, so it is not part of the
+block yet.
+
+## RTL freeze
+
+The RTL is frozen at commit 04c73a9, the RTL of run R3. The last changes each
+answered a report: the lane score add and the minimum over the lanes each got
+a stage of their own after setup misses at sign-off (R1) and at global routing
+(R2). A later RTL change needs a reason from a report, a review or a failing
+test. From the freeze on, coverage runs in CI with the bench and the mutants.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. R1 is the
-routed database of the flow at commit 32c248b; its sign-off figures come from
-`signoff run signoff/dpe.toml` with extracted parasitics. The bench, mutant,
-coverage and latency figures come from commit b1b10d7.
+Each figure names the run that made it and the commit of that run. R3 is the
+flow at commit 04c73a9 to GDS; S3 is `signoff run signoff/dpe.toml` with
+extracted parasitics on its routed database, recorded in `runs/signoff.csv`.
+The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim, R1 | met |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup WNS -14.7 ps, 53 endpoints, TNS -0.40 ns | sign-off slack, R1 | **open** |
-| Hold | SS and FF, 8 ps uncertainty | -6.5 ps at FF, 24 endpoints (func and shift) | sign-off slack, R1 | **open** |
-| AHB clock | 400 MHz, asynchronous | crossings bounded, crossing structure proved | sign-off crossings, R1 | met |
-| Modes | `func` and `shift` | both timed; shift setup slack 7.4 ns | sign-off slack, R1 | setup met; hold open |
-| Uncertainty, I/O budgets | 30/8 ps; 400, 450, 1250 ps | as in the SDC | sign-off sdc, R1 | met |
-| Outline | 1.5:1 at 56% | 1.509:1, 56.6%, die 185.76 x 123.12 um (22,871 um2) | P1, R1 | met |
-| Layers | signals on M1 to M7 | routed on M2 to M7 | sign-off routing, R1 | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass; the router's checker finds 2 M4 spacing markers | sign-off drc, lvs, routing, R1 | **open** (routing) |
-| IR drop | 3% per rail | 1.06% (7.4 mV), an estimate on typical-only SRAM views | sign-off ir, R1 | met (estimate) |
-| Power | not bounded | 70.9 mW on the workload, 51.7 mW of it the SRAM estimates | sign-off power, R1 | recorded |
-| Vt mix | SLVT at most 32% | 3.0% of 61,574 cells | `make vt-mix` on R1 | met |
-| Flop fanout | at most 32 sinks in the routed block | 32, after 103 clones from the placed loads | `make fanout` on R1 | met |
-| Depth latency | at most 40 cycles | 36 cycles, every pixel | `scripts/latency.sh`, b1b10d7 | met |
-| Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `scripts/latency.sh`, b1b10d7 | met |
-| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | sign-off goals, b1b10d7 | met |
-| Frame clear | 512 x 424 within 1 ms | 0.868 ms | `scripts/latency.sh`, b1b10d7 | met |
-| Scan | 16 chains, shift through every chain | 15 x 488/489 flops on clk, 104 on hclk, all shift | `make scan-shift` on P1 and on R1 | met |
-| Reset | no control output unknown after reset | none unknown | `make reset-x`, b1b10d7 | met |
-| Size | about 50,000 placed cells | 54,109 placed, 61,639 routed (49,996 logic cells) | P1, R1 | recorded |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | sign-off mutants | met |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | sign-off coverage | met |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | equiv passes; the RTL match fails (3,811 registers) | sign-off equiv and rtl, R1 | **open** |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass, the rest pending | `signoff run`, R1 | **open** |
+| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | S3 bench and gatesim, R3 | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup WNS -3.0 ps, 3 of 16,384 endpoints, TNS -4.7 ps | S3 slack, R3 | **open** |
+| Hold | SS and FF, 8 ps uncertainty | +0.08 ps at FF, +10.3 ps at TT, +18.0 ps at SS | S3 slack, R3 | met |
+| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S3 crossings, R3 | met |
+| Modes | `func` and `shift` | both timed; shift setup slack 7.40 ns, hold as in func | S3 slack, R3 | met |
+| Clock tree | port registers within 50 ps of the mean arrival | 53.8 ps, 3 of 262 port registers over; latency 362 ps, slew 60 ps | S3 clocks, R3 | **open** |
+| Uncertainty, I/O budgets | 30/8 ps; 400, 450, 1250 ps | as in the SDC | S3 sdc, R3 | met |
+| Outline | 1.5:1 at 56% | 1.495:1, 55.69%, die 187.326 x 125.280 um (23,468.2 um2) | R3, 04c73a9 | met |
+| Layers | signals on M1 to M7 | routed on M2 to M7 | S3 routing, R3 | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S3 drc, lvs, routing, R3 | met |
+| Port buffers | a buffer at each switching port | `scan_in[6]` has none | S3 electrical, R3 | **open** |
+| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S3 ir, R3 | met (estimate) |
+| Power | not bounded | 71.9 mW on the workload, 51.7 mW of it the SRAM estimates | S3 power, R3 | recorded |
+| Vt mix | SLVT at most 32% | 2.36% of 65,187 cells | `make vt-mix` on R3 | met |
+| Flop fanout | at most 32 sinks in the routed block | 32, after 113 clones from the placed loads | `make fanout` on R3 | met |
+| Depth latency | at most 40 cycles | 38 cycles, every pixel | `scripts/latency.sh`, b69df7a | met |
+| Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `scripts/latency.sh`, b69df7a | met |
+| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S3 goals, R3 | met |
+| Frame clear | 512 x 424 within 1 ms | 0.868 ms | `scripts/latency.sh`, b69df7a | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R3 | met |
+| Reset | no control output unknown after reset | none unknown | `make reset-x`, b69df7a | met |
+| Size | about 50,000 placed cells | 54,041 placed before the tree, 65,252 routed (50,413 logic cells) | R3 placement and S3 size | recorded |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S3 mutants, R3 | met |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S3 coverage, R3 | met |
+| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 20 of 24,523 RTL compare points rest on random cycles | S3 equiv and rtl, R3 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 3 items open | `signoff run`, R3 | **open** |
 
 ## Open items
 
-- The items in `signoff/pending`: setup and hold at the routed database,
-  which an ECO on the routed database is to close, the scan outputs that the
-  stitch stage must buffer, and the spacing markers at the stacked ray banks.
-- Equivalence of the routed netlist with the synthesized one passes, but the
-  match of the routed netlist with the RTL fails: 3,811 of 7,375 registers and
-  8 ray-bank address inputs differ in the random runs of the check, while the
-  bench passes on both netlists. The cause is not established yet; the flop
-  clones and register copies, started from unequal random states, are the
-  first suspect.
-- RTL freeze is not declared, so coverage runs in CI ahead of it.
-- Mutants that survive: an amplitude bit stuck in the square root, the divide's
-  valid pipe (a clock-gate enable only), bit 16 of a lane-1 candidate sum (no
-  winning hypothesis of the vectors reaches it), a reset of a register read
-  delay, the table-read strobe on writes, and the quiet counter of the input
-  unit's abort wait. They are within the bars but have no test that catches them.
-- The unwrap lanes take about 8,300 cells each, a third over the estimate, so the
-  block is 54,109 placed cells at 3 lanes against the planned 50,000.
+- The items in `signoff/pending`: setup at three lane endpoints, the port
+  buffer of `scan_in[6]`, and the clock skew of three port registers, the worst
+  the head of scan chain 6 on an early branch next to the wiggling SRAM.
+- The timing ECO (`make eco`, `flow/eco.tcl`) agrees with sign-off's timer.
+  Its first form, which moved cells and routed again, did not converge in the
+  detailed route. Its present form swaps 8 cells to SLVT and passes setup in
+  sign-off, but the incremental global route around the swaps removed the wires
+  of 35 nets (record `runs/route-3.rst`).
+- Mutant 15 (the reset value of one bit of the divider's valid pipe) survives.
+  The bit drives only the divider's clock-gate enable, so it adds a clock edge
+  or two after reset while the divider holds no pixel. A bounded formal
+  comparison of the arctangent unit with its mutant found no difference in the
+  valid outputs but did not finish, so this rests on reasoning, not on a proof.
+- The unwrap lanes take about 8,300 cells each, a third over the estimate, so
+  the block is about 54,000 placed cells at 3 lanes against the planned 50,000.
+- Hold repair at a 12 ps margin inserts about 9,600 buffers, most of them on
+  short scan links; the margin is what the extracted fast corner needs.
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
@@ -102,9 +116,9 @@ make ci
 ```
 
 This runs the model self-check, the vector check, `signoff run --only
-lock,design,bench,mutants`, the latency and four-state reset checks, the flow
-through placement, `signoff run --early` on the placed database, the floorplan
-and scan check, and the fanout and Vt checks.
+lock,design,bench,mutants` and `--only coverage`, the latency and four-state
+reset checks, the flow through placement, `signoff run --early` on the placed
+database, the floorplan and scan check, and the fanout and Vt checks.
 
 ## Layout of the repository
 
