@@ -34,16 +34,30 @@ report_tns -digits 1
 # cell in place and every routed wire valid. A repair that moved cells and
 # routed again did not converge in the detailed route.
 # The global router must be open for incremental work while cells change
-# master, or its callback crashes; its guides are not used again.
+# master, or its callback crashes. Closing it removes the wires of the nets
+# that it marked, so this session only finds the swaps, and eco_apply.tcl
+# makes them on the routed database in a session without the router.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -sequence vt_swap -setup_margin 2 -verbose
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-global_route -end_incremental
 
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
+        puts $swaps "$name $master"
+    }
+}
+close $swaps

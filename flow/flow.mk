@@ -160,13 +160,15 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 # and GDS steps of that variant follow.
 eco: $(FLOW_ECO)/6_final.odb
 
-$(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/constraints/dpe.sdc
+$(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl \
+                          $(FLOW_ROOT)/constraints/dpe.sdc
 	rm -rf $(FLOW_ECO) $(FLOW_WORK)/logs/asap7/dpe/eco $(FLOW_WORK)/reports/asap7/dpe/eco
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_ROOT)/constraints/dpe.sdc $(FLOW_ECO)/eco_start.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_1_fill.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
 	test -f $@
 
 $(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/6_1_fill.odb

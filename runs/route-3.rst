@@ -133,8 +133,8 @@ crashed on the first swap otherwise.
    worst slack min 0.1
 
 The bare scan input stays, because its buffer needs new wires. Sign-off on the
-result of this stage (R3E) passed setup and hold at every corner, but found
-35 nets without parasitics, the nets of the swapped cells:
+result of this form of the stage passed setup and hold at every corner, but
+found 35 nets without parasitics, the nets of the swapped cells:
 
 .. code-block:: text
 
@@ -144,9 +144,20 @@ result of this stage (R3E) passed setup and hold at every corner, but found
 
 The twins differ only in their threshold layers, and a swap by ``swapMaster``
 in a session without the global router keeps every wire. The incremental global
-route that closes the repair removed the detailed wires of the nets it marked
-as changed. Sign-off therefore reads the database of R3, and the ECO stays out
-of the block until the swaps are applied without the global router.
+route that closes the repair had removed the detailed wires of the nets it
+marked as changed. The stage is therefore split: ``flow/eco.tcl`` finds the
+swaps and writes them to ``eco_swaps.txt``, and ``flow/eco_apply.tcl`` makes
+them on the routed database of R3 in a session of its own, and fails if any
+net with two or more pins has no wires (seen to fail on a database with the
+wires of one net removed). The swaps are seven OA211x2 cells of the lane
+candidate sums and one BUFx12f.
+
+.. code-block:: text
+
+   eco: after repair
+   worst slack max 2.0
+   worst slack min 0.1
+   eco_apply: 8 cells swapped
 
 7 Figures
 =========
