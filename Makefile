@@ -101,24 +101,24 @@ include flow/flow.mk
 # Each timing view is written in a session of its own corner, since with both
 # corners loaded the fast view gets the slow clock-to-output.
 VIEWS = build/views
-views: $(FLOW_RESULTS)/6_final.odb
+views: $(FLOW_ECO)/6_final.odb
 	mkdir -p $(VIEWS)
-	$(FLOW_ORFS) do-generate_abstract CORNERS=slow
-	cp $(FLOW_RESULTS)/dpe_slow.lib $(VIEWS)/dpe_slow.lib
-	$(FLOW_ORFS) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/dpe_fast.lib $(VIEWS)/dpe_fast.lib
-	cp $(FLOW_RESULTS)/dpe.lef $(VIEWS)/dpe.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dpe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dpe.v
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/dpe.sdc
-	DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/dpe.spef $(OPENROAD) scripts/write_spef.tcl
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	cp $(FLOW_ECO)/dpe_slow.lib $(VIEWS)/dpe_slow.lib
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	cp $(FLOW_ECO)/dpe_fast.lib $(VIEWS)/dpe_fast.lib
+	cp $(FLOW_ECO)/dpe.lef $(VIEWS)/dpe.lef
+	cp $(FLOW_ECO)/6_final.gds $(VIEWS)/dpe.gds
+	cp $(FLOW_ECO)/6_final.v $(VIEWS)/dpe.v
+	cp $(FLOW_ECO)/6_final.sdc $(VIEWS)/dpe.sdc
+	DB=$(FLOW_ECO)/6_final.odb SPEF=$(VIEWS)/dpe.spef $(OPENROAD) scripts/write_spef.tcl
 
-# Every level from a clean checkout: flow to GDS, the sign-off command and the
-# project's own checks on the routed database.
-signoff: final
+# Every level from a clean checkout: flow to GDS, the timing ECO on the routed
+# database, the sign-off command and the project's own checks on its result.
+signoff: eco
 	status=0; \
 	$(SIGNOFF) || status=$$?; \
-	$(MAKE) own-checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) own-checks CHECK_DB=$(FLOW_ECO)/6_final.odb || status=1; \
 	exit $$status
 
 #-------------------------------------------------------------------------------

@@ -162,24 +162,36 @@ candidate sums and one BUFx12f.
 7 Figures
 =========
 
+The full sign-off on R3E (S3E) ends in SIGNOFF OPEN: 28 checks pass, and the
+port buffer and port skew items stand open in ``signoff/pending``. The frozen
+check confirms that the ECO kept the logic, placement, pins and outline of R3.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 268 s
+   PASS  frozen       4 of 4 items passed, 578 s
+   PASS  rtl          7 of 7 items passed, 1374 s
+   SIGNOFF OPEN dpe (not signed off): 28 passed; open: clocks, electrical
+
 The figures of the sign-off runs are given in the following table.
 
-=======================================  ==================  ==================
-Figure                                   S1 (R1)             S3 (R3)
-=======================================  ==================  ==================
-setup slack, func, SS                    -14.7 ps            -3.0 ps
-setup endpoints missing                  53                  3
-hold slack, FF / TT / SS                 -6.5 / +0.1 / +3.7  +0.08 / +10.3 / +18.0 ps
-clock latency / skew / port skew         354 / 80 / 47 ps    362 / 143 / 53.8 ps
-power (workload)                         70.9 mW             71.9 mW
-static IR drop                           1.06%               1.18% (8.3 mV)
-placed cells / utilization               61,639 / 64.2%      65,252 / 64.2%
-cell area                                8,618.7 um2         9,003.1 um2
-wire length / vias                       300,820 um          312,785 um / 610,760
-router violations                        2                   0
-RTL match                                fail                pass
-mutants (all / control)                  26 of 30, 18 of 20  29 of 30, 20 of 20
-=======================================  ==================  ==================
+=======================================  ==================  ==================  ==================
+Figure                                   S1 (R1)             S3 (R3)             S3E (R3E)
+=======================================  ==================  ==================  ==================
+setup slack, func, SS                    -14.7 ps            -3.0 ps             +2.0 ps
+setup endpoints missing                  53                  3                   0
+hold slack, FF / TT / SS (ps)            -6.5 / +0.1 / +3.7  +0.08 / +10 / +18   +0.08 / +10 / +18
+clock latency / skew / port skew (ps)    354 / 80 / 47       362 / 143 / 53.8    362 / 143 / 53.8
+power (workload)                         70.9 mW             71.9 mW             71.9 mW
+static IR drop                           1.06%               1.18%               1.18%
+placed cells / utilization               61,639 / 64.2%      65,252 / 64.2%      65,252 / 64.2%
+cell area (um2)                          8,618.7             9,003.1             9,003.1
+wire length (um)                         300,820             312,785             312,785
+router violations                        2                   0                   0
+RTL match                                fail                pass                pass
+mutants (all / control)                  26/30, 18/20        29/30, 20/20        29/30, 20/20
+verdict                                  FAIL                FAIL                OPEN
+=======================================  ==================  ==================  ==================
 
 The SRAM timing, power and drop figures rest on the typical-only fakeram views
 and are estimates.

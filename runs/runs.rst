@@ -23,9 +23,10 @@ R3   04c73a9  placement    3      -7.6      -30.9     -12.5      n/a       n/a  
 R3   04c73a9  clock tree   3      +0.1      0.0       +12.0      n/a       n/a  n/a         route-3.rst
 R3   04c73a9  glob. route  3      -23.0     -518.4    +12.0      0         n/a  n/a         route-3.rst
 R3   04c73a9  det. route   3      -3.0      -4.7      +0.08      0         0    9,003       route-3.rst
+R3E  b229d2d  ECO          3      +2.0      0.0       +0.08      0         0    9,003       route-3.rst
 ===  =======  ===========  =====  ========  ========  =========  ========  ===  ==========  ===============
 
-The routed rows of R1 and R3 give the sign-off figures (``signoff run`` with extracted
+The routed rows of R1 and R3 and the ECO row of R3E give the sign-off figures (``signoff run`` with extracted
 parasitics, slow corner for setup and fast corner for hold, both modes).
 
 Hold at placement is judged with ideal clocks before hold repair, so it is given

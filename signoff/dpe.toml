@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/dpe/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dpe/base/6_final.odb"
-gds   = "build/flow/results/asap7/dpe/base/6_final.gds"
+odb   = "build/flow/results/asap7/dpe/eco/6_final.odb"
+gds   = "build/flow/results/asap7/dpe/eco/6_final.gds"
 
 #-------------------------------------------------------------------------------
 # Modes
@@ -36,6 +36,14 @@ model = ["rtl/models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+
+#-------------------------------------------------------------------------------
+# Timing ECO on the routed database
+#-------------------------------------------------------------------------------
+# The ECO swaps the threshold voltage of a few cells and changes nothing else.
+[frozen]
+start = "build/flow/results/asap7/dpe/base/6_final.odb"
+keep  = ["logic", "placement", "pins", "outline"]
 
 #-------------------------------------------------------------------------------
 # Scan, inserted after synthesis

@@ -24,15 +24,13 @@ a clean checkout to GDS and runs the sign-off command and the project's checks;
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 04c73a9. Run R3
-takes that RTL from synthesis to GDS with no router violation. The full
-`signoff run` on it (S3) ends in SIGNOFF FAIL: setup misses by 3.0 ps at three
-lane endpoints, one scan input has no port buffer, and three port registers lie
-53.8 ps from the mean clock arrival against 50 ps. Every other check passes,
-the RTL match of the routed netlist and hold at every corner included. These
-three items are in `signoff/pending`. A timing ECO on the routed database
-(`make eco`) that swaps threshold voltage closes setup in sign-off (+2.0 ps),
-but 35 nets of its swapped cells lost their wires, so it is not part of the
-block yet.
+takes that RTL from synthesis to GDS with no router violation, and the timing
+ECO on its routed database (R3E, `make eco`) swaps 8 cells to SLVT and moves
+nothing. The full `signoff run` on R3E (S3E) passes every check but two, which
+stand open in `signoff/pending`: one scan input (`scan_in[6]`) has no port
+buffer, and three port registers lie 53.8 ps from the mean clock arrival
+against 50 ps. Setup and hold are met at every corner in both modes, and the
+routed netlist matches the RTL.
 
 ## RTL freeze
 
@@ -45,49 +43,50 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 ## Targets and measured results
 
 Each figure names the run that made it and the commit of that run. R3 is the
-flow at commit 04c73a9 to GDS; S3 is `signoff run signoff/dpe.toml` with
-extracted parasitics on its routed database, recorded in `runs/signoff.csv`.
+flow at commit 04c73a9 to GDS, and R3E its timing ECO at commit b229d2d. S3E
+is `signoff run signoff/dpe.toml` with extracted parasitics on R3E; S3 is the
+same on R3 before the ECO, and its figures are recorded in `runs/signoff.csv`.
 The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | S3 bench and gatesim, R3 | met |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup WNS -3.0 ps, 3 of 16,384 endpoints, TNS -4.7 ps | S3 slack, R3 | **open** |
-| Hold | SS and FF, 8 ps uncertainty | +0.08 ps at FF, +10.3 ps at TT, +18.0 ps at SS | S3 slack, R3 | met |
-| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S3 crossings, R3 | met |
-| Modes | `func` and `shift` | both timed; shift setup slack 7.40 ns, hold as in func | S3 slack, R3 | met |
-| Clock tree | port registers within 50 ps of the mean arrival | 53.8 ps, 3 of 262 port registers over; latency 362 ps, slew 60 ps | S3 clocks, R3 | **open** |
-| Uncertainty, I/O budgets | 30/8 ps; 400, 450, 1250 ps | as in the SDC | S3 sdc, R3 | met |
+| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | S3E bench and gatesim | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup WNS +2.0 ps at SS, +218 ps at TT (-3.0 ps at SS in S3 before the ECO) | S3E slack, R3E | met |
+| Hold | SS and FF, 8 ps uncertainty | +0.08 ps at FF, +10.3 ps at TT, +18.0 ps at SS | S3E slack, R3E | met |
+| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S3E crossings | met |
+| Modes | `func` and `shift` | both timed; shift setup slack 7.40 ns, hold as in func | S3E slack, R3E | met |
+| Clock tree | port registers within 50 ps of the mean arrival | 53.8 ps, 3 of 262 port registers over; latency 362 ps, slew 60 ps | S3E clocks, R3E | **open** |
+| Uncertainty, I/O budgets | 30/8 ps; 400, 450, 1250 ps | as in the SDC | S3E sdc | met |
 | Outline | 1.5:1 at 56% | 1.495:1, 55.69%, die 187.326 x 125.280 um (23,468.2 um2) | R3, 04c73a9 | met |
-| Layers | signals on M1 to M7 | routed on M2 to M7 | S3 routing, R3 | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S3 drc, lvs, routing, R3 | met |
-| Port buffers | a buffer at each switching port | `scan_in[6]` has none | S3 electrical, R3 | **open** |
-| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S3 ir, R3 | met (estimate) |
-| Power | not bounded | 71.9 mW on the workload, 51.7 mW of it the SRAM estimates | S3 power, R3 | recorded |
-| Vt mix | SLVT at most 32% | 2.36% of 65,187 cells | `make vt-mix` on R3 | met |
-| Flop fanout | at most 32 sinks in the routed block | 32, after 113 clones from the placed loads | `make fanout` on R3 | met |
+| Layers | signals on M1 to M7 | routed on M2 to M7 | S3E routing, R3E | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S3E drc, lvs, routing, R3E | met |
+| Port buffers | a buffer at each switching port | `scan_in[6]` has none | S3E electrical, R3E | **open** |
+| ECO scope | sizes and buffers only, cells in place | 8 threshold-voltage swaps; logic, placement, pins and outline frozen | S3E frozen, R3E | met |
+| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S3E ir, R3E | met (estimate) |
+| Power | not bounded | 71.9 mW on the workload, 51.7 mW of it the SRAM estimates | S3E power, R3E | recorded |
+| Vt mix | SLVT at most 32% | 2.37% of 65,187 cells | `make vt-mix` on R3E | met |
+| Flop fanout | at most 32 sinks in the routed block | 32, after 113 clones from the placed loads | `make fanout` on R3E | met |
 | Depth latency | at most 40 cycles | 38 cycles, every pixel | `scripts/latency.sh`, b69df7a | met |
 | Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `scripts/latency.sh`, b69df7a | met |
-| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S3 goals, R3 | met |
+| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S3E goals | met |
 | Frame clear | 512 x 424 within 1 ms | 0.868 ms | `scripts/latency.sh`, b69df7a | met |
-| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R3 | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R3 and R3E | met |
 | Reset | no control output unknown after reset | none unknown | `make reset-x`, b69df7a | met |
-| Size | about 50,000 placed cells | 54,041 placed before the tree, 65,252 routed (50,413 logic cells) | R3 placement and S3 size | recorded |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S3 mutants, R3 | met |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S3 coverage, R3 | met |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 20 of 24,523 RTL compare points rest on random cycles | S3 equiv and rtl, R3 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 3 items open | `signoff run`, R3 | **open** |
+| Size | about 50,000 placed cells | 54,041 placed before the tree, 65,252 routed (50,413 logic cells) | R3 placement, S3E size | recorded |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S3E mutants | met |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S3E coverage | met |
+| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 20 of 24,523 RTL compare points rest on random cycles | S3E equiv and rtl, R3E | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, clocks and electrical open | `signoff run`, R3E | **open** |
 
 ## Open items
 
-- The items in `signoff/pending`: setup at three lane endpoints, the port
-  buffer of `scan_in[6]`, and the clock skew of three port registers, the worst
-  the head of scan chain 6 on an early branch next to the wiggling SRAM.
-- The timing ECO (`make eco`, `flow/eco.tcl`) agrees with sign-off's timer.
-  Its first form, which moved cells and routed again, did not converge in the
-  detailed route. Its present form swaps 8 cells to SLVT and passes setup in
-  sign-off, but the incremental global route around the swaps removed the wires
-  of 35 nets (record `runs/route-3.rst`).
+- The items in `signoff/pending`: the port buffer of `scan_in[6]`, which needs
+  new wires, and the clock skew of three port registers, the worst the head of
+  scan chain 6 on an early branch next to the wiggling SRAM.
+- The first form of the timing ECO, which moved cells and routed 2,769 nets
+  again, did not converge in the detailed route (615,068 violations early in
+  its first pass); the cause is not established (record `runs/route-3.rst`).
+  Until a routed ECO works, a fix that needs new wires means a new run.
 - Mutant 15 (the reset value of one bit of the divider's valid pipe) survives.
   The bit drives only the divider's clock-gate enable, so it adds a clock edge
   or two after reset while the divider holds no pixel. A bounded formal
@@ -96,7 +95,7 @@ The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 - The unwrap lanes take about 8,300 cells each, a third over the estimate, so
   the block is about 54,000 placed cells at 3 lanes against the planned 50,000.
 - Hold repair at a 12 ps margin inserts about 9,600 buffers, most of them on
-  short scan links; the margin is what the extracted fast corner needs.
+  short scan links, and still leaves only +0.08 ps at FF after routing.
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
