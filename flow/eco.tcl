@@ -31,12 +31,10 @@ report_tns -digits 1
 # Repair by threshold voltage
 #-------------------------------------------------------------------------------
 # LVT and SLVT twins share one footprint and pin shapes, so a swap leaves every
-# cell in place and every routed wire valid. A repair that moved cells and
-# routed again did not converge in the detailed route.
-# The global router must be open for incremental work while cells change
-# master, or its callback crashes. Closing it removes the wires of the nets
-# that it marked, so this session only finds the swaps, and eco_apply.tcl
-# makes them on the routed database in a session without the router.
+# cell and wire in place. The global router must be open while cells change
+# master, or its callback crashes, and closing it removes the wires of the
+# nets it marked. This session therefore only lists the swaps, and
+# eco_apply.tcl makes them in a session without the router.
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]

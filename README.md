@@ -44,8 +44,9 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 
 Each figure names the run that made it and the commit of that run. R3 is the
 flow at commit 04c73a9 to GDS, and R3E its timing ECO at commit b229d2d. S3E
-is `signoff run signoff/dpe.toml` with extracted parasitics on R3E; S3 is the
-same on R3 before the ECO, and its figures are recorded in `runs/signoff.csv`.
+is `signoff run signoff/dpe.toml` with extracted parasitics on R3E, with the
+configuration of commit 1ff70af; S3 is the same on R3 before the ECO, and its
+figures are recorded in `runs/signoff.csv`.
 The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
