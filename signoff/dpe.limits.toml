@@ -85,3 +85,19 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 4.0
+
+# Outline fixed at RTL freeze: 1.5:1 at 56% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 23468.0
+max = 23468.5
+
+[[goal]]
+figure = "die_width_um"
+min = 187.32
+max = 187.33
+
+[[goal]]
+figure = "die_height_um"
+min = 125.27
+max = 125.29
