@@ -209,7 +209,8 @@ An access gets an ERROR response, and changes nothing, in each of these cases:
 
 Register reads never have side effects. ``CTRL`` and ``STATUS`` can be written at
 any time. Every access is completed with wait states while it crosses to the core
-clock, typically 6 ``hclk`` cycles for a register read. ``IDLE`` and ``BUSY`` transfers get a
+clock, typically 6 ``hclk`` cycles for a register read. A write that completes
+with OKAY returns zero on ``hrdata``. ``IDLE`` and ``BUSY`` transfers get a
 zero-wait OKAY response. An ERROR response takes two cycles, as AHB-Lite requires.
 
 5.3 Enable and abort

@@ -841,8 +841,7 @@ module dpe_tb;
           $display("error: response to %h: hresp %0d in the last cycle, %0d in the one before", req_addr, hresp, first_error);
           bench_fail;
         end
-        // The interface leaves hrdata open on writes. The bench holds it to
-        // zero, so that a write answered as a table read shows.
+        // zero read data on an OKAY write
         if (req_write && !hresp && hrdata != 32'h0) begin
           $display("error: OKAY to the write of %h carries hrdata %h, zero expected", req_addr, hrdata);
           bench_fail;
