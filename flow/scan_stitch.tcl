@@ -92,18 +92,65 @@ proc stitch_y {inst} {
     return [lindex [$inst getLocation] 1]
 }
 
-proc stitch_order {insts} {
-    set ranked {}
-    foreach inst $insts {
-        lappend ranked [list [stitch_x $inst] [stitch_y $inst] [$inst getName] $inst]
+# Clock gate or port at the root of a flop's clock branch
+proc stitch_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    set ranked [lsort -integer -index 0 [lsort -index 2 $ranked]]
-    set half   [expr {[llength $ranked] / 2}]
-    set up     [lsort -integer -index 1 [lrange $ranked 0 [expr {$half - 1}]]]
-    set down   [lsort -integer -decreasing -index 1 [lrange $ranked $half end]]
-    set order  {}
-    foreach entry [concat $up $down] {
-        lappend order [lindex $entry 3]
+    return ""
+}
+
+# Flops of one clock gate stay together, because a shift from one gated
+# branch to another sees the skew between the branches. In R3, chains that
+# ran by location alone took 2,701 hold buffers on scan inputs. The groups of
+# the strip's west half climb and those of its east half come back down.
+proc stitch_order {insts} {
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [stitch_gate $inst] $inst
+    }
+    set strip_x [lsort -integer [lmap inst $insts {stitch_x $inst}]]
+    set middle  [lindex $strip_x [expr {[llength $strip_x] / 2}]]
+    set up   {}
+    set down {}
+    dict for {gate members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            incr sum_x [stitch_x $inst]
+            incr sum_y [stitch_y $inst]
+        }
+        set entry [list [expr {$sum_y / [llength $members]}] $gate $members]
+        if {$sum_x / [llength $members] < $middle} {
+            lappend up $entry
+        } else {
+            lappend down $entry
+        }
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $up]] {
+        set ranked [lmap inst [lindex $entry 2] {list [stitch_y $inst] [$inst getName] $inst}]
+        foreach item [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+            lappend order [lindex $item 2]
+        }
+    }
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $down]] {
+        set ranked [lmap inst [lindex $entry 2] {list [stitch_y $inst] [$inst getName] $inst}]
+        foreach item [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]] {
+            lappend order [lindex $item 2]
+        }
     }
     return $order
 }
@@ -150,6 +197,7 @@ set stitch_chains $fixed
 #-------------------------------------------------------------------------------
 # Stitch
 #-------------------------------------------------------------------------------
+global stitch_core_x1 stitch_core_y1 stitch_core_x2 stitch_core_y2
 set stitch_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set stitch_core [$stitch_block getCoreArea]
 set stitch_core_x1 [$stitch_core xMin]
@@ -157,15 +205,30 @@ set stitch_core_y1 [$stitch_core yMin]
 set stitch_core_x2 [expr {[$stitch_core xMax] - [$stitch_port_buffer getWidth]}]
 set stitch_core_y2 [expr {[$stitch_core yMax] - [$stitch_port_buffer getHeight]}]
 
+proc stitch_place_at_pin {buffer bterm} {
+    global stitch_core_x1 stitch_core_y1 stitch_core_x2 stitch_core_y2
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], $stitch_core_x1), $stitch_core_x2)}]
+    set y [expr {min(max([$pin yMin], $stitch_core_y1), $stitch_core_y2)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 for {set i 0} {$i < 16} {incr i} {
     set chain [lindex $stitch_chains $i]
     if {![llength $chain]} {
         error "scan_stitch: chain $i is empty"
     }
 
-    # Head: the scan_in port, after its port buffer if it has one
-    set head [[$stitch_block findBTerm "scan_in\[$i\]"] getNet]
-    set loads [$head getITerms]
+    # Head: the scan_in port through its own port buffer. Hold repair buffered
+    # every scan input but scan_in[6] in R3, so the buffer is placed here.
+    set bterm [$stitch_block findBTerm "scan_in\[$i\]"]
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $stitch_block "scan_in\[$i\]"]
+        $bterm connect $port_net
+    }
+    set loads [$port_net getITerms]
     if {[llength $loads] == 1 && [stitch_buffer [[lindex $loads 0] getInst]]} {
         set buffer [[lindex $loads 0] getInst]
         set head [[$buffer findITerm Y] getNet]
@@ -173,6 +236,14 @@ for {set i 0} {$i < 16} {incr i} {
             set head [odb::dbNet_create $stitch_block "scan_head_$i"]
             [$buffer findITerm Y] connect $head
         }
+    } elseif {[llength $loads] == 0} {
+        set head [odb::dbNet_create $stitch_block "scan_head_$i"]
+        set buffer [odb::dbInst_create $stitch_block $stitch_port_buffer "scan_in_buffer_$i"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $head
+        stitch_place_at_pin $buffer $bterm
+    } else {
+        error "scan_stitch: scan_in\[$i\] already drives [llength $loads] pins"
     }
 
     set previous $head
@@ -211,11 +282,7 @@ for {set i 0} {$i < 16} {incr i} {
         set buffer [odb::dbInst_create $stitch_block $stitch_port_buffer "scan_out_buffer_$i"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $port_net
-        set pin [$bterm getBBox]
-        set x [expr {min(max([$pin xMin], $stitch_core_x1), $stitch_core_x2)}]
-        set y [expr {min(max([$pin yMin], $stitch_core_y1), $stitch_core_y2)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        stitch_place_at_pin $buffer $bterm
     }
     puts "scan_stitch: chain $i, [llength $chain] flops"
 }
