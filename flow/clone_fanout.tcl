@@ -1,15 +1,17 @@
 #===============================================================================
-# clone_fanout.tcl: flop clones by placed sink groups
+# clone_fanout.tcl: flop clones from placed timing
 #===============================================================================
 # A flop that drives more than the fanout limit gets clones. Its loads are
 # traced through buffers and inverters to the logic behind them, with their
 # polarity, because synthesis maps a flop with a Q output to DFFHQN and an
 # inverter and leaves buffer trees. The leaves are split by recursive bisection
-# of their placed locations into groups within the limit, and each group after
-# the first moves to a clone placed at the group's centroid, with an inverter
-# where the group needs the other polarity. Repeaters left without loads are
-# removed. Clones copy every input connection of the original, so scan
-# stitching treats them as any other flop.
+# of their placed locations into groups within the limit. The group with the
+# worst setup slack at placement stays on the original flop, which timing
+# driven placement put near its critical loads. Every other group moves to a
+# clone placed at the group's centroid weighted by criticality, with an
+# inverter where the group needs the other polarity. Repeaters left without
+# loads are removed. Clones copy every input connection of the original, so
+# scan stitching treats them as any other flop.
 
 set clone_limit  32
 set clone_block  [ord::get_db_block]
@@ -64,7 +66,7 @@ proc clone_leaves {net inverted repeaters_name} {
     return $leaves
 }
 
-# Leaves: {iterm inverted weight}; bisection by location within the limit
+# Leaves: {iterm inverted weight slack}; bisection by location within the limit
 proc clone_groups {leaves limit} {
     set total 0
     foreach leaf $leaves {
@@ -107,15 +109,40 @@ proc clone_groups {leaves limit} {
     return [concat [clone_groups $lower $limit] [clone_groups $upper $limit]]
 }
 
+# Setup slack at a leaf pin, in ps
+proc clone_slack {iterm} {
+    set inst [sta::find_instance [[$iterm getInst] getName]]
+    set name [[$iterm getMTerm] getName]
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            set slack [get_property $pin slack_max]
+            return [expr {$slack eq "INF" ? 1e6 : $slack}]
+        }
+    }
+    error "clone_fanout: no timing pin for [[$iterm getInst] getName]/$name"
+}
+
+proc clone_worst {group} {
+    set worst 1e6
+    foreach leaf $group {
+        set worst [expr {min($worst, [lindex $leaf 3])}]
+    }
+    return $worst
+}
+
+# A sink with less than 100 ps of slack weighs up to four times more
 proc clone_centroid {group} {
-    set sum_x 0
-    set sum_y 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_w 0.0
     foreach leaf $group {
         lassign [[[lindex $leaf 0] getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+        set weight [expr {1.0 + 3.0 * min(1.0, max(0.0, (100.0 - [lindex $leaf 3]) / 100.0))}]
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set sum_w [expr {$sum_w + $weight}]
     }
-    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    return [list [expr {int($sum_x / $sum_w)}] [expr {int($sum_y / $sum_w)}]]
 }
 
 #-------------------------------------------------------------------------------
@@ -135,7 +162,11 @@ foreach inst [$clone_block getInsts] {
     set leaves [clone_leaves [$out getNet] 0 repeaters]
     set total  [llength $leaves]
     if {$total > $clone_limit} {
-        lappend clone_jobs [list $inst $out $leaves $repeaters $total]
+        set timed {}
+        foreach leaf $leaves {
+            lappend timed [concat $leaf [clone_slack [lindex $leaf 0]]]
+        }
+        lappend clone_jobs [list $inst $out $timed $repeaters $total]
     }
 }
 
@@ -146,9 +177,16 @@ set clone_lines {}
 set clone_count 0
 foreach job $clone_jobs {
     lassign $job inst out leaves repeaters total
-    set groups [clone_groups $leaves $clone_limit]
+    set groups {}
+    foreach group [clone_groups $leaves $clone_limit] {
+        lappend groups [list [clone_worst $group] $group]
+    }
+    set groups [lsort -real -index 0 $groups]
+    set slacks [list [format %.1f [lindex $groups 0 0]]]
     set index 0
-    foreach group [lrange $groups 1 end] {
+    foreach entry [lrange $groups 1 end] {
+        set group [lindex $entry 1]
+        lappend slacks [format %.1f [lindex $entry 0]]
         incr index
         lassign [clone_centroid $group] x y
 
@@ -197,11 +235,11 @@ foreach job $clone_jobs {
             }
         }
     }
-    lappend clone_lines [format "%-6d %-3d %s" $total [llength $groups] [$inst getName]]
+    lappend clone_lines [format "%-6d %-3d %-40s %s" $total [llength $groups] [join $slacks ,] [$inst getName]]
 }
 
 set clone_file [open $clone_report w]
-puts $clone_file [format "%-6s %-3s %s" sinks n flop]
+puts $clone_file [format "%-6s %-3s %-40s %s" sinks n "worst slack ps, original first" flop]
 puts $clone_file [join $clone_lines "\n"]
 close $clone_file
 puts "clone_fanout: [llength $clone_jobs] flops over $clone_limit sinks, $clone_count clones, listed in $clone_report"
