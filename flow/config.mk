@@ -89,8 +89,11 @@ export DPE_SCAN_STITCH       = $(DPE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(DPE_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(DPE_FLOW)/detail_place.tcl
 
+# The hold margin covers the gap between the flow's estimate after global
+# route and sign-off's extraction. In R3, 99.9% of the register paths at FF
+# lay within 12.5 ps of it, and 3.5 ps are kept on top.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 12
+export HOLD_SLACK_MARGIN  = 16
 export DPE_SLVT_LIMIT     = 32
 
 #-------------------------------------------------------------------------------
@@ -104,6 +107,7 @@ export CTS_BUF_DISTANCE       = 60
 #-------------------------------------------------------------------------------
 # Routing and finish
 #-------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(DPE_FLOW)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
 # The fakeram macros are abstracts with no layout, so the GDS keeps them as
