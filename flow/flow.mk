@@ -78,7 +78,7 @@ define flow_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-FLOW_TARGETS = synth floorplan place cts route final eco check-floorplan power-sources ir-drop
+FLOW_TARGETS = synth floorplan place cts grt route final eco check-floorplan power-sources ir-drop
 
 .PHONY: $(FLOW_TARGETS) flow-always
 
@@ -96,6 +96,7 @@ synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(FLOW_RESULTS)/3_place.odb
 cts:       $(FLOW_RESULTS)/4_cts.odb
+grt:       $(FLOW_RESULTS)/5_1_grt.odb
 route:     $(FLOW_RESULTS)/5_route.odb
 final:     $(FLOW_RESULTS)/6_final.odb
 
@@ -144,9 +145,14 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_CTS_INPUTS)
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+# Global route is a target of its own, so that a run is judged there before
+# detailed routing starts.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/global_route.tcl
 	$(FLOW_ORFS) clean_route
-	$(FLOW_ORFS) do-route
+	$(FLOW_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) clean_finish
