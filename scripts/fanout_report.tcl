@@ -1,7 +1,8 @@
 #===============================================================================
 # fanout_report.tcl: functional sinks of every flop output
 #===============================================================================
-# Usage: DB=<odb> [LIMIT=32] [REPORT=<file>] openroad -exit fanout_report.tcl
+# Usage: DB=<odb> [LIMIT=32] [REPORT=<file>] [CLONES=<clone list>]
+#        openroad -exit fanout_report.tcl
 # Sinks are counted through buffers and inverters, so a buffered net counts
 # every load behind its tree. Scan inputs (SI) and test enables (SE) are not
 # functional loads and are left out, and so are clock gates, whose outputs
@@ -10,6 +11,7 @@
 set db_file $::env(DB)
 set limit   [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 32}]
 set report  [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
+set clones  [expr {[info exists ::env(CLONES)] ? $::env(CLONES) : ""}]
 
 if {![file exists $db_file]} {
     puts "fanout_report: missing database $db_file"
@@ -82,6 +84,53 @@ if {$flops == 0} {
 set rows [lsort -integer -decreasing -index 0 $rows]
 
 #-------------------------------------------------------------------------------
+# Clone list
+#-------------------------------------------------------------------------------
+# The list from scripts/clone_list.tcl must name this database and exactly the
+# clones in it.
+set block_clones {}
+foreach inst [$block getInsts] {
+    if {[regexp {_clone[0-9]+$} [$inst getName]]} {
+        lappend block_clones [$inst getName]
+    }
+}
+set block_clones [lsort $block_clones]
+
+if {$clones ne ""} {
+    if {![file exists $clones]} {
+        puts "fanout_report: FAIL, missing clone list $clones"
+        exit 1
+    }
+    set listed {}
+    set listed_db ""
+    set file [open $clones]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^# database\s+(\S+)} $line -> listed_db]} {
+            continue
+        }
+        if {[regexp {^[0-9]+\s+[0-9]+\s+\S+\s+\S+\s+\S+\s+(\S+_clone[0-9]+)$} $line -> name]} {
+            lappend listed $name
+        }
+    }
+    close $file
+    if {[file normalize $listed_db] ne [file normalize $db_file]} {
+        puts "fanout_report: FAIL, $clones lists the clones of '$listed_db', not of $db_file"
+        exit 1
+    }
+    set unlisted [lmap name $block_clones { if {$name in $listed} continue; set name }]
+    set stale    [lmap name $listed { if {$name in $block_clones} continue; set name }]
+    if {[llength $unlisted] > 0 || [llength $stale] > 0} {
+        puts "fanout_report: FAIL, $clones misses [llength $unlisted] clones of the database\
+              ([join [lrange $unlisted 0 2] {, }]) and lists [llength $stale] that it lacks\
+              ([join [lrange $stale 0 2] {, }])"
+        exit 1
+    }
+    set clone_line "clones [llength $block_clones], listed in $clones"
+} else {
+    set clone_line "clones [llength $block_clones], no clone list named"
+}
+
+#-------------------------------------------------------------------------------
 # Report
 #-------------------------------------------------------------------------------
 set lines {}
@@ -99,6 +148,7 @@ foreach row $rows {
 }
 lappend lines ""
 lappend lines "flops $flops, worst fanout $worst, limit $limit, over the limit $violations"
+lappend lines $clone_line
 
 if {$report ne ""} {
     set out [open $report w]
