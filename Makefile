@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks reset-x latency fanout vt-mix scan-shift picture signoff views clean-build
+        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew picture signoff views clean-build
 
 all: bench
 
@@ -68,11 +68,32 @@ own_check = mkdir -p build/checks; \
 	  echo "$(1): OPEN, listed in signoff/pending"; tail -n 1 build/checks/$(1).log; \
 	else cat build/checks/$(1).log; exit 1; fi
 
-latency:
-	@$(call own_check,latency,scripts/latency.sh)
+# The workload log of the bench, from 'make bench' or from the full sign-off
+LATENCY_LOG ?= build/signoff/bench/bench/run.test=workload.log
 
-fanout:
-	@$(call own_check,fanout,DB=$(CHECK_DB) REPORT=build/checks/fanout.txt $(OPENROAD) scripts/fanout_report.tcl)
+latency:
+	@$(call own_check,latency,scripts/latency.sh $(LATENCY_LOG))
+
+# Clone list of CHECK_DB. Its slack is read with the sign-off SPEF of SS when
+# CLONE_SPEF names one, and with parasitics estimated from placement otherwise.
+CLONE_SPEF ?=
+CLONE_RUN  ?=
+SLOW_LIBS   = $(shell $(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+clone-list:
+	@$(call own_check,clone_list,DB=$(CHECK_DB) SPEF=$(CLONE_SPEF) RUN="$(CLONE_RUN)" LIBS="$(SLOW_LIBS)" \
+	  LIST=build/checks/clones.txt $(OPENROAD) -threads 4 scripts/clone_list.tcl)
+
+fanout: clone-list
+	@$(call own_check,fanout,DB=$(CHECK_DB) CLONES=build/checks/clones.txt REPORT=build/checks/fanout.txt \
+	  $(OPENROAD) scripts/fanout_report.tcl)
+
+# Port register arrivals by interface group, for the run records
+port-skew:
+	mkdir -p build/checks
+	DB=$(CHECK_DB) SPEF=$(CLONE_SPEF) LIBS="$(SLOW_LIBS)" $(OPENROAD) -threads 4 scripts/port_skew.tcl \
+	  > build/checks/port_skew.txt
+	tail -n 6 build/checks/port_skew.txt
 
 vt-mix:
 	@$(call own_check,vt_mix,DB=$(CHECK_DB) $(OPENROAD) scripts/vt_mix.tcl)
@@ -98,27 +119,68 @@ include flow/flow.mk
 #-------------------------------------------------------------------------------
 # Hand-off views and the full sign-off
 #-------------------------------------------------------------------------------
-# Each timing view is written in a session of its own corner, since with both
-# corners loaded the fast view gets the slow clock-to-output.
-VIEWS = build/views
-views: $(FLOW_ECO)/6_final.odb
-	mkdir -p $(VIEWS)
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	cp $(FLOW_ECO)/dpe_slow.lib $(VIEWS)/dpe_slow.lib
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	cp $(FLOW_ECO)/dpe_fast.lib $(VIEWS)/dpe_fast.lib
-	cp $(FLOW_ECO)/dpe.lef $(VIEWS)/dpe.lef
-	cp $(FLOW_ECO)/6_final.gds $(VIEWS)/dpe.gds
-	cp $(FLOW_ECO)/6_final.v $(VIEWS)/dpe.v
-	cp $(FLOW_ECO)/6_final.sdc $(VIEWS)/dpe.sdc
-	DB=$(FLOW_ECO)/6_final.odb SPEF=$(VIEWS)/dpe.spef $(OPENROAD) scripts/write_spef.tcl
+# Views of the routed database VIEWS_DB, each read back once. Every timing
+# view is written in a session of its own corner, since with both corners
+# loaded the fast view gets the slow clock-to-output. ASAP7 has one set of
+# extraction rules, so the three SPEF files are one extraction.
+VIEWS          = build/views
+VIEWS_DB      ?= $(FLOW_ECO)/6_final.odb
+VIEWS_OBS      = M1 M2 M3 M4 M5 M6 M7
+VIEWS_WORK     = $(VIEWS)/work
+VIEWS_OPENROAD = $(OPENROAD) -threads 4
+VIEWS_STA      = sta -no_init -no_splash -exit
+views_print    = $(shell $(FLOW_ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
+views_step     = $(2) > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(1).log; exit 1; }
+
+# $(1): corner of the timing views, $(2): its ORFS library list, $(3): its SPEF
+define views_corner
+	scripts/views_liberty.sh $(VIEWS_WORK)/$(1) $(call views_print,$(2)) > $(VIEWS_WORK)/$(1).libs
+	for mode in func shift; do \
+	  $(call views_step,sdc_$${mode}_$(1),DB=$(VIEWS_DB) LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
+	    SPEF=$(VIEWS)/dpe_$(3).spef SDC=constraints/dpe.sdc MODE=$$mode CORNER=$(1) \
+	    OUT=$(VIEWS)/dpe_$${mode}_$(1).sdc SLACKS=$(VIEWS_WORK)/project_$${mode}_$(1).tsv \
+	    $(VIEWS_OPENROAD) scripts/views_sdc.tcl); \
+	done
+	$(call views_step,timing_$(1),DB=$(VIEWS_DB) LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
+	  SPEF=$(VIEWS)/dpe_$(3).spef SDC=$(VIEWS)/dpe_func_$(1).sdc CORNER=$(1) LIB=$(VIEWS)/dpe_$(1).lib \
+	  MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc SLACKS=$(VIEWS_WORK)/flat_$(1).tsv $(VIEWS_OPENROAD) scripts/views_timing.tcl)
+	$(call views_step,compare_$(1),WRAPPER=$(VIEWS_WORK)/dpe_wrapper.v LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
+	  MODEL=$(VIEWS)/dpe_$(1).lib SDC=$(VIEWS)/dpe_func_$(1).sdc FLAT=$(VIEWS_WORK)/flat_$(1).tsv \
+	  PROJECT=$(VIEWS_WORK)/project_func_$(1).tsv SLACKS=$(VIEWS_WORK)/model_$(1).tsv OUT=$(VIEWS)/compare_$(1).txt \
+	  $(VIEWS_STA) scripts/views_compare.tcl)
+	for mode in func shift; do \
+	  $(call views_step,sdc_check_$${mode}_$(1),SDC=$(VIEWS)/dpe_$${mode}_$(1).sdc LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
+	    NETLIST=$(VIEWS)/dpe.v TOP=dpe $(VIEWS_STA) scripts/views_sdc_check.tcl); \
+	  $(call views_step,model_check_$${mode}_$(1),SDC=$(VIEWS)/dpe_$${mode}_$(1).sdc LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
+	    MODEL=$(VIEWS)/dpe_$(1).lib NETLIST=$(VIEWS_WORK)/dpe_wrapper.v TOP=dpe_wrapper $(VIEWS_STA) scripts/views_sdc_check.tcl); \
+	done
+endef
+
+views: $(VIEWS_DB)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_DB:.odb=.gds) $(VIEWS)/dpe.gds
+	$(call views_step,lef,DB=$(VIEWS_DB) OBS_LAYERS='$(VIEWS_OBS)' LEF=$(VIEWS)/dpe.lef NETLIST=$(VIEWS)/dpe.v \
+	  PG_NETLIST=$(VIEWS)/dpe_pg.v WRAPPER=$(VIEWS_WORK)/dpe_wrapper.v $(VIEWS_OPENROAD) scripts/views_lef.tcl)
+	$(call views_step,spef,DB=$(VIEWS_DB) RULES=$(call views_print,RCX_RULES) SPEF=$(VIEWS)/dpe_SS.spef \
+	  $(VIEWS_OPENROAD) scripts/views_spef.tcl)
+	cp $(VIEWS)/dpe_SS.spef $(VIEWS)/dpe_TT.spef
+	cp $(VIEWS)/dpe_SS.spef $(VIEWS)/dpe_FF.spef
+	$(call views_corner,slow,SLOW_LIB_FILES,SS)
+	$(call views_corner,fast,FAST_LIB_FILES,FF)
+	$(call views_step,lef_check,TECH_LEF=$(call views_print,TECH_LEF) LEF=$(VIEWS)/dpe.lef NETLIST=$(VIEWS)/dpe.v \
+	  OBS_LAYERS='$(VIEWS_OBS)' PG_LAYER=M7 $(VIEWS_OPENROAD) scripts/views_lef_check.tcl)
+	$(call views_step,gds_check,$(PYTHON) scripts/views_gds.py $(VIEWS)/dpe.gds $(VIEWS)/dpe.lef \
+	  $(call views_print,PLATFORM_DIR)/KLayout/asap7.lyp "M8 M9 V7 V8 V9")
+	@tail -q -n 1 $(VIEWS_WORK)/*check*.log $(VIEWS_WORK)/compare_*.log
 
 # Every level from a clean checkout: flow to GDS, the timing ECO on the routed
 # database, the sign-off command and the project's own checks on its result.
 signoff: eco
 	status=0; \
 	$(SIGNOFF) || status=$$?; \
-	$(MAKE) own-checks CHECK_DB=$(FLOW_ECO)/6_final.odb || status=1; \
+	$(MAKE) own-checks check-floorplan CHECK_DB=$(FLOW_ECO)/6_final.odb CLONE_SPEF=build/signoff/dpe/parasitics/SS.spef \
+	  LATENCY_LOG=build/signoff/dpe/bench/run.test=workload.log || status=1; \
 	exit $$status
 
 #-------------------------------------------------------------------------------
