@@ -5,71 +5,447 @@ Hipped-DPE depth engine: integration notes
 1 Block
 =======
 
-``dpe`` is a hard block of 185.76 x 123.12 um in ASAP7, with its signal routing
-on M1 to M7 and its power pins on M7. It holds eight fakeram macros, which are
-abstracts, so every timing and power figure that rests on them is an estimate.
-The ports, registers and word formats are given in the interface document
-(Hipped-DPE depth engine: interface).
+``dpe`` is a flat hard block of 187.326 x 125.280 um (23,468.2 um2) in ASAP7,
+with 65,252 placed cells and eight fakeram SRAM macros. Signals are routed on M2
+to M7, and M8 and M9 are left to the SoC. The 269 signal pins stand on the die
+edges on M4 and M5, and the supply pins are M7 straps over the core. The ports,
+registers and word formats are given in the interface document (Hipped-DPE
+depth engine: interface).
+
+Every figure in this document comes from run R3E, the timing ECO on the routed
+database of R3, or from its sign-off S3E. S3E passes every check but two, which
+stand open: ``scan_in[6]`` has no port buffer, and three ``clk`` port registers
+lie up to 53.8 ps from the mean clock arrival against a limit of 50 ps.
 
 2 Pins
 ======
 
-The pins stand on the edges listed in the following table.
+Every signal pin sits on exactly one die edge. The pins are listed in the
+following table by edge, layer and bus, with their span along the edge measured
+from the lower-left corner of the die. The table was produced by
+``scripts/pin_map.tcl`` on the routed database of R3E.
 
-==========  ===============================================================
-Edge        Pins
-==========  ===============================================================
-west        tap stream ``s_axis_*``
-east        point stream ``pt_valid`` and ``pt_data``
-north       ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and the AHB-Lite pins
-south       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-==========  ===============================================================
+=====  =====  =================  ====  ========================
+Edge   Layer  Port               Pins  Span along the edge (um)
+=====  =====  =================  ====  ========================
+west   M4     ``s_axis_tdata``   72    5.100 to 114.060
+west   M4     ``s_axis_tvalid``  1     115.596
+west   M4     ``s_axis_tlast``   1     117.132
+west   M4     ``s_axis_tuser``   1     118.668
+west   M4     ``s_axis_tready``  1     120.204
+east   M4     ``pt_data``        64    5.196 to 118.284
+east   M4     ``pt_valid``       1     120.060
+north  M5     ``haddr``          16    6.012 to 24.732
+north  M5     ``htrans``         2     25.980 to 27.228
+north  M5     ``hsize``          3     28.476 to 30.924
+north  M5     ``hwrite``         1     32.172
+north  M5     ``hsel``           1     33.420
+north  M5     ``hready``         1     34.668
+north  M5     ``hwdata``         32    35.916 to 74.556
+north  M5     ``hclk``           1     75.804
+north  M5     ``hresetn``        1     77.052
+north  M5     ``hrdata``         32    78.300 to 116.940
+north  M5     ``hresp``          1     118.188
+north  M5     ``hreadyout``      1     119.436
+north  M5     ``clk``            1     120.684
+north  M5     ``rst_n``          1     121.932
+south  M5     ``scan_en``        1     6.108
+south  M5     ``test_mode``      1     7.548
+south  M5     ``scan_in``        16    9.036 to 179.772
+south  M5     ``scan_out``       16    10.476 to 181.212
+=====  =====  =================  ====  ========================
+
+The ``scan_in`` and ``scan_out`` pins alternate by chain along the south edge,
+in three groups at x = 9 to 16 um, 81 to 85 um and 149 to 182 um. The supply
+pins are M7 straps 0.544 um wide that run north to south from y = 2.151 to
+123.129 um. There are 34 ``VDD`` straps at a pitch of 5.4 um, from x = 4.59 to
+182.79 um, and 33 ``VSS`` straps, each 2.7 um east of a ``VDD`` strap.
 
 3 Clocks and resets
 ===================
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, with no phase relation. Both
-resets are asserted asynchronously and must be held low for at least two cycles
-of their own clock, with the clock running, because the control state is reset
-synchronously. The block takes 4 cycles after each release before it accepts a
-transfer. ``test_mode`` bypasses both reset synchronizers and must be low in
+3.1 Clocks
+----------
+
+``clk`` and ``hclk`` are asynchronous to each other. Each clock pin drives a
+clock tree of its own, and to the SoC clock tree it is a sink with the insertion
+delay given below, which is also the reference of every port budget (section 4).
+The clocks are listed in the following table with the mean clock arrival at the
+registers and the spread of the port registers around it in S3E.
+
+=========  ========  =======  ==========================  ============================
+Clock      func      shift    Mean arrival SS / TT / FF   Port registers from the mean
+=========  ========  =======  ==========================  ============================
+``clk``    1.0 ns    10 ns    362 / 268 / 216 ps          53.8 ps at SS, limit 50 ps
+``hclk``   2.5 ns    10 ns    90 / 67 / 55 ps             4.9 ps at SS, limit 125 ps
+=========  ========  =======  ==========================  ============================
+
+The ``clk`` tree has a skew of 143 ps, and its worst clock slew is 60 ps at TT.
+The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously into a two-flop synchronizer of its own
+domain and released through a register tree, 4 cycles of its own clock in all.
+Because the control flops are reset synchronously, ``rst_n`` and ``hresetn``
+must each be held low for at least 2 cycles of their own clock, with that clock
+running. The assertion is timed from each reset pin to one period of its own
+clock.
+``test_mode`` takes both resets past their synchronizers and must be low in
 functional operation.
 
-The port budgets assumed by the block are 400 ps on the tap stream, 450 ps on the
-point stream outputs and 1.25 ns each way on AHB-Lite, counted from the mean clock
-arrival at the block's registers. The point stream has no back-pressure, so the
-point writer must accept one word in every cycle of ``pt_valid``.
+A reset of one domain alone has the effects listed in the following table
+(Hipped-DPE depth engine: interface, section 5.4).
 
-4 Stream behavior
-=================
+===========  ================================================  ===============================================
+Reset        While asserted and released                       First access after the release
+===========  ================================================  ===============================================
+``rst_n``    ``s_axis_tready`` and ``pt_valid`` are low until  The engine is disabled (``CTRL.enable`` is 0).
+             4 cycles after the release. Registers and engine  Once ``CTRL.enable`` is written, the input
+             state return to their reset values, and table     discards beats up to the first one with
+             contents are kept. An AHB access that starts or   ``s_axis_tuser`` high. An AHB access in the
+             waits in this time gets ERROR and is not          first cycle after the release gets ERROR while
+             performed. A waiting access is answered only      the release crosses to ``hclk``. In the S3E
+             after ``clk`` has sampled the request in reset,   bench the access 9 ``clk`` cycles after the
+             so ``clk`` must run.                              release got OKAY.
+``hresetn``  The core keeps streaming with its configuration.  The first transfer may have its address phase
+             An access in progress is abandoned without a      on the fifth rising edge of ``hclk`` after the
+             response. The core performs it once if its        release. A transfer before that edge completes
+             request had crossed, and otherwise not at all.    with OKAY and has no effect, so the block must
+             ``hreadyout`` is high and ``hresp`` low.          not be selected until then.
+===========  ================================================  ===============================================
 
-The source should keep ``s_axis_tvalid`` high through a frame. The point latency
-bound of one image row plus 16 cycles holds only then, and a gap delays the
-points that wait for the late pixels by the length of the gap. The engine
+4 Port budgets
+==============
+
+4.1 Budgets
+-----------
+
+Every port delay counts from the mean clock arrival at the block's registers,
+not from the clock pin. For each clock and corner the block's constraints
+(``constraints/dpe.sdc``) take the clock pin of the register nearest that mean
+as the reference pin of their port delays. An input budget of 400 ps therefore
+means that the data must be at the pin 400 ps after the clock edge reaches the
+block's registers on average. An output budget is the time that the SoC has
+outside the block before the next edge at the same mean arrival. Every minimum
+delay is 0, so the block meets hold for data that changes at the mean arrival.
+
+The maximum delay of each port group is listed in the following table.
+
+==============  ============================================  ========  ==================  ==============
+Group           Ports                                         Clock     func                shift
+==============  ============================================  ========  ==================  ==============
+Tap stream in   ``s_axis_tdata``, ``s_axis_tvalid``,          ``clk``   400 ps              2.0 ns
+                ``s_axis_tlast``, ``s_axis_tuser``
+Tap stream out  ``s_axis_tready``                             ``clk``   400 ps              2.0 ns
+Point stream    ``pt_valid``, ``pt_data``                     ``clk``   450 ps              2.0 ns
+AHB in          ``hsel``, ``haddr``, ``htrans``, ``hwrite``,  ``hclk``  1.25 ns             2.0 ns
+                ``hsize``, ``hwdata``, ``hready``
+AHB out         ``hreadyout``, ``hresp``, ``hrdata``          ``hclk``  1.25 ns             2.0 ns
+Test in         ``scan_en``, ``test_mode``, ``scan_in``       both      200 ps on ``clk``   2.0 ns on each
+                                                                        500 ps on ``hclk``
+Test out        ``scan_out``                                  both      200 ps on ``clk``   2.0 ns on each
+                                                                        500 ps on ``hclk``
+==============  ============================================  ========  ==================  ==============
+
+The test ports carry a budget on both clocks, because chains run in both
+domains. In ``func`` the inputs ``scan_en`` and ``test_mode`` are held at 0 by
+case analysis, so their budget applies in ``shift`` alone. The constraints drive
+every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF. The
+reset pins carry no budget, only the bound of section 3.2. Every output comes
+from a flop, except ``hrdata``, ``hreadyout`` and ``hresp``, which pass one
+level of selection after their ``hclk`` flops.
+
+4.2 Reference to the clock pin
+------------------------------
+
+The block's constraints find the reference register at every read with the SDC
+helper of the sign-off command, which is not part of the hand-off. The hand-off
+constraints (section 8.3) therefore count every budget from the clock edge at
+the clock pin, with the clock arrival at the reference register added as a
+plain number. At an input the late arrival is added to the ``-max`` delay and
+the early arrival to the ``-min`` delay, and at an output they are taken off.
+The arrivals are given in the header of each hand-off SDC and are listed in the
+following table for the views of R3E, in ps.
+
+========  ======  =====  =====  =====  ===================================================================
+Clock     Corner  Mean   Early  Late   Reference register clock pin
+========  ======  =====  =====  =====  ===================================================================
+``clk``   slow    362.1  331.7  392.4  ``u_depth.u_unwrap.g_lane[0].u_lane.mean_sum_c[23]$_DFF_P_/CLK``
+``hclk``  slow    89.6   81.4   97.9   ``u_ahb.hrdata[14]$_DFFE_PP_/CLK``
+``clk``   fast    216.0  198.3  233.7  ``u_ray.pt_data[39]$_DFFE_PP_/CLK``
+``hclk``  fast    54.8   50.1   59.5   ``u_ahb.error_q$_SDFFE_PP0P_/CLK``
+========  ======  =====  =====  =====  ===================================================================
+
+These are the reference registers that sign-off chose in S3E, and they are the
+same in ``func`` and ``shift``. At the slow corner, for example, the 400 ps
+budget of the tap stream becomes an input delay of 792.4 ps (``-max``) and
+331.7 ps (``-min``) from the ``clk`` edge at the pin, and the 450 ps budget of
+the point stream becomes an output delay of 57.6 ps (``-max``) and -331.7 ps
+(``-min``).
+
+The mean arrival differs by corner, so the resolved delays do too, and every
+hand-off SDC serves one corner only. Read with the libraries of the other
+corner, it would move the ``clk`` budgets by up to 158.7 ps, the difference of
+the late arrivals.
+
+5 Streams
+=========
+
+The source should keep ``s_axis_tvalid`` high through a frame. The point
+latency bound of one image row plus 16 cycles holds only then, and a gap delays
+the points that wait for the late pixels by the length of the gap. The engine
 accepts one pixel every 4 cycles and keeps the input open across frames, so
-frames may follow each other without a gap.
+frames may follow each other without a gap. The point stream has no
+back-pressure, so the point writer must accept a word in every cycle in which
+``pt_valid`` is high.
 
-5 Power
-=======
-
-The block is fed only where the SoC's M8 straps cross its M7 straps. The grid was
-designed for one VDD and one VSS M8 strap every 21.6 um. The drop budget of the
-block is 3% per rail, with the SRAM powers of the specification, and the SoC
-grid's own drop adds to it.
-
-6 Test
+6 Scan
 ======
 
-Scan has 16 chains, 15 on ``clk`` and one on ``hclk``, each from ``scan_in[i]``
-to ``scan_out[i]``. Shift runs at 10 ns on both clocks with ``scan_en`` and
-``test_mode`` high. Every scan flop inverts, so a chain inverts its data when its
-length is odd. Clock gates open while ``scan_en`` is high.
+Scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
+hold the ``clk`` flops and chain 15 the ``hclk`` flops, 7,876 scan flops in all.
+The chains of R3E are listed in the following table.
 
-7 Views
+================  ========  =====  ==================
+Chains            Clock     Flops  ``scan_out``
+================  ========  =====  ==================
+0 to 6, 8 to 13   ``clk``   518    as shifted in
+7, 14             ``clk``   519    inverted
+15                ``hclk``  104    as shifted in
+================  ========  =====  ==================
+
+Every scan flop has an inverting output only, so a chain of odd length inverts
+its data. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and
+``hresetn`` high, and both clocks at 10 ns (100 MHz). ``test_mode`` takes the
+resets past their synchronizers, and ``scan_en`` opens every clock gate. The
+shift mode is timed in every corner, with a setup slack of 7.40 ns at SS in
+S3E. The capture cycle (``test_mode`` high, ``scan_en`` low) is not a timed
+mode.
+
+7 Power
 =======
 
-``make views`` writes the GDS, the LEF abstract, Liberty views for the slow and
-fast corners, the routed netlist, the extracted SPEF and the SDC under
-``build/views``. Each Liberty view is written in a session of its own corner.
-The views are written from the block's SDC, which sets a driving cell on every
-input, so each arc of the Liberty views includes that cell's delay.
+The block's grid ends on M7. M1 and M2 rails follow the rows, M5 and M6 form a
+mesh, and the M7 straps of section 2 are the power pins. The SoC feeds the
+block only where its M8 straps cross these M7 straps. The grid is designed for
+one ``VDD`` and one ``VSS`` M8 strap every 21.6 um, with the ``VDD`` straps
+centred at y = 5.4 um plus a multiple of 21.6 um from the lower edge of the die,
+and each ``VSS`` strap 10.8 um north of a ``VDD`` strap. Over the core this
+gives 6 ``VDD`` and 5 ``VSS`` M8 straps, which cross the M7 straps at 204
+``VDD`` and 165 ``VSS`` points. A coarser SoC grid feeds fewer points, and the
+drop must then be analyzed again.
+
+The static drop limit is 3% of the supply on each rail for the block and the
+SoC grid together, because their drops add. The share that the block uses is
+listed in the following table, from the S3E analysis with the workload power at
+TT (0.7 V) and ideal supplies at the crossings.
+
+====  ===============  ========================================  =====================
+Rail  Block drop       Worst node                                Left for the SoC grid
+====  ===============  ========================================  =====================
+VDD   0.81% (5.68 mV)  ``u_ray.u_ray1`` SRAM, (162.7, 112.3) um  2.19% (15.3 mV)
+VSS   1.18% (8.26 mV)  ``u_ray.u_ray1`` SRAM, (162.7, 111.9) um  1.82% (12.7 mV)
+====  ===============  ========================================  =====================
+
+The requirements assume 5 mW for the 256x128 SRAM, 4 mW for each 256x64 and
+3 mW for each 128x64, 29 mW in all. The S3E analysis used the workload power
+of 71.9 mW, in which the typical views of the SRAMs give 5.8 to 7.8 mW each and
+51.7 mW in all, above the assumed values. Its feed list also leaves out the
+easternmost ``VDD`` strap (x = 182.79 um) and feeds ``VDD`` at 198 points, so
+the ``VDD`` drop errs high.
+
+8 Views
+=======
+
+``make views`` writes the hand-off views of the ECO result under
+``build/views`` and reads every view back once (section 8.5). Another routed
+database can be given as ``VIEWS_DB``. The views are listed in the following
+table, with the figures of the views of R3E.
+
+=================  ======================  ========================  ===============================================
+View               File                    Corner or mode            Content
+=================  ======================  ========================  ===============================================
+Layout             ``dpe.gds``                                       routed block. The SRAM macros are empty cells,
+                                                                     because their kit views are abstracts.
+Abstract           ``dpe.lef``                                       outline of 187.326 x 125.280 um, signal pins on
+                                                                     M4 and M5, ``VDD`` and ``VSS`` pins on the M7
+                                                                     straps, obstructions on M1 to M7
+Netlist            ``dpe.v``                                         routed flat Verilog without supplies and
+                                                                     without fill, decap and tap cells
+Netlist, supplies  ``dpe_pg.v``                                      routed flat Verilog with ``VDD``, ``VSS`` and
+                                                                     every cell
+Parasitics         ``dpe_SS.spef``,        SS, TT and FF             one extraction with the platform's rules
+                   ``dpe_TT.spef``,
+                   ``dpe_FF.spef``
+Timing, slow       ``dpe_slow.lib``        ``func``, SS, 0.63 V,     Liberty model of the block
+                                           100 C
+Timing, fast       ``dpe_fast.lib``        ``func``, FF, 0.77 V,     Liberty model of the block
+                                           0 C
+Constraints, slow  ``dpe_func_slow.sdc``,  ``func`` and ``shift``,   standalone SDC with resolved budgets
+                   ``dpe_shift_slow.sdc``  SS
+Constraints, fast  ``dpe_func_fast.sdc``,  ``func`` and ``shift``,   standalone SDC with resolved budgets
+                   ``dpe_shift_fast.sdc``  FF
+Comparison         ``compare_slow.txt``,                             model against flat timing at the ports
+                   ``compare_fast.txt``
+=================  ======================  ========================  ===============================================
+
+8.1 Layout, abstract and netlists
+---------------------------------
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, which
+blocks the whole outline on every layer in use, the threshold-voltage implant
+layers included. ``scripts/views_lef.tcl`` keeps only the obstructions on M1 to
+M7, so the SoC grid on M8 and M9 can cross the block. ``VDD`` and ``VSS`` are
+pins on the 34 and 33 M7 straps of section 2.
+
+``dpe.v`` leaves out the fill, decap and tap cells, because they have no timing
+view, and is the netlist for timing. ``dpe_pg.v`` has the supply ports and every
+placed cell, including the physical ones.
+
+8.2 Parasitics
+--------------
+
+The ASAP7 platform has one set of extraction rules, which holds one process
+corner, so the three SPEF files are copies of one extraction. It is made as
+sign-off makes it, with the platform's rules file and the via resistances
+stored in the routed database. Apart from its date line it is identical to the
+SS, TT and FF files of S3E.
+
+8.3 Constraints
+---------------
+
+There is one standalone SDC for each mode and corner. ``scripts/views_sdc.tcl``
+reads the block's constraints in the mode on the routed database, with the
+parasitics of the corner, and writes them out with every port budget resolved
+as in section 4.2. The files keep the clocks, case analysis, uncertainties,
+derates, port drivers and loads and the exceptions of the block's constraints,
+and they read no other file. The ``func`` files hold ``scan_en`` and
+``test_mode`` at 0, and the ``shift`` files hold them at 1 with both clocks at
+10 ns. A file is valid at its own corner only, because its port delays carry
+the clock arrival of that corner (section 4.2).
+
+On the routed netlist in ``func``, every port's worst setup and hold slack under
+the standalone SDC agrees with that under the block's constraints within
+0.5 ps, except the setup slack of ``scan_out[15]``. Its worst path comes from
+the ``hclk`` chain and is timed against ``clk``, a crossing bounded by
+``set_max_delay -ignore_clock_latency``. Under that bound the timer leaves the
+reference arrival out of an output delay, which a plain number cannot do. The
+standalone SDC therefore gives ``scan_out[15]`` more setup time, by the late
+arrival (392.4 ps at slow, 233.7 ps at fast). Under the block's constraints its
+setup slack is 512.9 ps at slow and 637.6 ps at fast. The header of every file
+notes this. The ``scan_in`` inputs under the same bounds agree.
+
+Note that OpenSTA stops the clock at a clock gate whose ``GCLK`` arc has a
+``when`` condition that case analysis decides. With ``scan_en`` high in
+``shift`` the gated registers would then have no clock. The view sessions read
+copies of the platform's sequential libraries without that condition, made by
+``scripts/views_liberty.sh``, and the ``shift`` files must be timed with such
+copies too.
+
+8.4 Timing models
+-----------------
+
+Each Liberty model is written by ``write_timing_model`` in a session of its own
+corner, because with both corners loaded the fast model gets the slow
+clock-to-output. The model is written in ``func`` with the SPEF of its corner
+and the standalone ``func`` SDC. No model is written for TT or for ``shift``,
+which is timed flat. The ``set_driving_cell`` lines are left out while the model
+is written, because ``write_timing_model`` would count the driving cell of an
+input into its arcs and the SoC adds the delay of its own driver at the port.
+The arcs therefore do not include the delay of an input driver. The area of the
+model (13,819.7 um2) is the sum of the cell areas, not the outline.
+
+Each model was read on a wrapper around one ``dpe`` instance under the same
+SDC, drivers included, and the worst setup and hold slack at each port was
+compared with that of the routed netlist. The differences are listed in the
+following table by port group, as model minus flat in ps. They are given as
+setup and hold times at the inputs and as clock-to-output at the outputs, so a
+negative setup, hold or maximum clock-to-output and a positive minimum
+clock-to-output are optimistic. The ports without a timed path in ``func``
+(``htrans[0]``, ``pt_data[63:56]``, ``scan_en`` and ``test_mode``) are left out.
+
+============  ===================  =====  ================  ================
+Group         Check                Ports  Slow              Fast
+============  ===================  =====  ================  ================
+Tap stream    setup                75     -28.3 to -18.0    -20.2 to -15.4
+Tap stream    hold                 75     -38.3 to -30.9    -20.9 to -11.8
+Tap stream    clock-to-output max  1      -26.9             -10.9
+Tap stream    clock-to-output min  1      -0.2              +2.7
+Point stream  clock-to-output max  57     -21.1 to -16.4    -9.0 to -1.3
+Point stream  clock-to-output min  57     +2.1 to +17.9     +7.5 to +16.7
+AHB           setup                55     -12.7 to -2.6     -7.7 to -2.7
+AHB           hold                 55     -16.5 to -8.6     -7.5 to -5.1
+AHB           clock-to-output max  34     -14.4 to -11.0    -9.0 to -3.9
+AHB           clock-to-output min  34     +1.1 to +56.2     +1.6 to +23.5
+Scan          setup                16     -299.0 to -58.7   -199.3 to -8.6
+Scan          hold                 16     -35.8 to -15.8    -14.1 to -8.6
+Scan          clock-to-output max  16     -16.7 to +71.2    -1.6 to +48.1
+Scan          clock-to-output min  16     +2.4 to +24.9     +2.6 to +20.1
+Reset         setup                2      -336.9 to -95.7   -215.4 to -58.2
+============  ===================  =====  ================  ================
+
+The models are optimistic at the functional ports, by up to 38.3 ps at slow
+and 20.9 ps at fast in setup, hold and the maximum clock-to-output. There are
+two causes. ``write_timing_model`` sets the derates of the SDC aside while it
+times, so the arcs are nominal, and the flat timing derates every cell and net
+by 5% late and early, on the clock tree as on the data path. It also writes only
+the late clock-to-output of each output, which then serves as the early one
+too. The early clock-to-output is thus too late by the spread of the paths to a
+port, up to 56.2 ps at slow (``hreadyout``). The scan and reset rows differ by
+more, because their flat paths are bounded by ``set_max_delay
+-ignore_clock_latency``, which a model cannot hold.
+
+The SoC must add the differences of the table as margin when it times against
+the models, above all on hold, with at least 38.3 ps on the inputs and 56.2 ps
+on the outputs at slow and 20.9 ps and 23.5 ps at fast. Otherwise it must time
+the block flat with ``dpe.v``, the SPEF and the standalone SDC of each corner,
+as it must for the scan and reset paths and for ``shift`` in any case.
+
+8.5 Read-back
+-------------
+
+``make views`` reads each view back once with the tool named in the following
+table and fails on the first view that does not pass. Every read passed for the
+views of R3E.
+
+===================  ========  ================================================
+View                 Tool      Check
+===================  ========  ================================================
+``dpe.lef``          OpenROAD  every signal pin on the die edge, pins equal to
+                               the ports of ``dpe.v``, ``VDD`` and ``VSS`` on M7
+                               only, obstructions on M1 to M7 only
+``dpe.gds``          KLayout   one top cell ``dpe`` of the LEF size, no shape
+                               on M8, M9 or V7 to V9
+``dpe_*.sdc``        OpenSTA   no ``source``, path or reference pin, read
+                               without a warning on ``dpe.v`` and on the
+                               wrapper around the model of its corner
+``dpe_slow.lib``,    OpenSTA   read without a warning and linked on the wrapper
+``dpe_fast.lib``
+Port timing          OpenSTA   the comparisons of sections 8.3 and 8.4. They
+                               fail on a port timed in only one of model and
+                               netlist, and on a standalone slack more than
+                               0.5 ps off, except a setup slack off by the late
+                               reference arrival.
+===================  ========  ================================================
+
+The LEF pins are not compared with the pin shapes of the GDS, and the netlists
+are not compared with the GDS, which sign-off LVS checked on the same database
+in S3E. ``dpe_TT.spef`` is a copy and is not read. The ``shift`` files are read
+back, but their port slacks are not compared with those under the block's
+constraints.
+
+9 Estimates
+===========
+
+The fakeram macros have typical views only, so these figures are estimates:
+
+- SRAM timing at SS and FF, for which the block's constraints derate the SRAM
+  cells by 10% early and late. The Liberty models of the block leave this
+  derate out with the others (section 8.4).
+- The workload power of 71.9 mW at TT, of which 51.7 mW comes from the SRAM
+  views. Glitch power is left out, because the activity comes from a simulation
+  without cell delays.
+- The static drop of section 7, which rests on the same SRAM power and on the
+  SoC M8 grid assumed there.
