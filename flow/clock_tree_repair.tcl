@@ -141,9 +141,10 @@ foreach entry $::dpe_sram_clocks {
 # Port registers near the mean arrival
 #-------------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, and a register on a port
-# path must lie within 50 ps of it. A port register more than 20 ps away at
-# the slow corner moves to a leaf net of its own gate within 20 um whose
-# sinks lie nearest the mean.
+# path must lie within 50 ps of it. A port register more than 15 ps away at
+# the slow corner moves to a leaf net of its own gate within 25 um whose
+# sinks lie nearer the mean. A leaf takes at most 24 registers, because the
+# first form of this step hung 65 stream registers on one buffer (R4).
 set cts_inputs [get_ports {s_axis_t* hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in*}]
 set cts_port_pins {}
 foreach path [find_timing_paths -from $cts_inputs -path_delay max -group_path_count 100000 \
@@ -162,19 +163,29 @@ foreach pin $cts_port_pins {
     }
 }
 
-# Leaf nets: clock buffer outputs that clock registers, by root
+# Leaf nets: clock buffer outputs that clock registers and nothing else
+set cts_leaf_limit 24
 set cts_leaves {}
+set cts_load {}
 foreach inst $cts_clock_buffers {
     set net [[$inst findITerm Y] getNet]
     set sinks {}
+    set leaf 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [cts_register [$iterm getInst]]} {
-            lappend sinks [cts_arrival [$iterm getInst] CLK slow]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[cts_register $load]} {
+            lappend sinks [cts_arrival $load CLK slow]
+        } elseif {![string match clkload* [$load getName]]} {
+            set leaf 0
         }
     }
-    if {[llength $sinks]} {
+    if {$leaf && [llength $sinks]} {
         set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
         dict lappend cts_leaves [cts_root [$inst findITerm A]] [list $net $inst $mean]
+        dict set cts_load [$net getName] [llength $sinks]
     }
 }
 
@@ -184,25 +195,32 @@ dict for {name inst} $cts_port_registers {
     set root  [cts_root $clock_pin]
     set mean  [lindex [dict get $cts_mean [expr {$root eq "hclk" ? "hclk" : "clk"}]] 0]
     set error [expr {[cts_arrival $inst CLK slow] - $mean}]
-    if {abs($error) <= 20.0 || ![dict exists $cts_leaves $root]} {
+    if {abs($error) <= 15.0 || ![dict exists $cts_leaves $root]} {
         continue
     }
     lassign [$inst getLocation] x y
     set best ""
     foreach leaf [dict get $cts_leaves $root] {
         lassign $leaf net driver leaf_mean
-        if {[cts_distance $driver $x $y] <= 20 * $cts_dbu && abs($leaf_mean - $mean) < abs($error)} {
+        if {[cts_distance $driver $x $y] <= 25 * $cts_dbu && abs($leaf_mean - $mean) < abs($error)
+            && [dict get $cts_load [$net getName]] < $cts_leaf_limit} {
             set error [expr {$leaf_mean - $mean}]
             set best $net
         }
     }
     if {$best ne ""} {
+        set old [[$clock_pin getNet] getName]
+        if {[dict exists $cts_load $old]} {
+            dict incr cts_load $old -1
+        }
         $clock_pin disconnect
         $clock_pin connect $best
+        dict incr cts_load [$best getName]
         incr cts_moved
     }
 }
-puts "clock_tree_repair: [dict size $cts_port_registers] port registers, $cts_moved moved to another leaf"
+puts "clock_tree_repair: [dict size $cts_port_registers] port registers, $cts_moved moved to another leaf,\
+      at most [tcl::mathfunc::max {*}[dict values $cts_load]] registers on a leaf"
 estimate_parasitics -placement
 
 #-------------------------------------------------------------------------------
