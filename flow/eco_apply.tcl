@@ -1,34 +1,162 @@
 #===============================================================================
-# eco_apply.tcl: threshold-voltage swaps on the routed dpe database
+# eco_apply.tcl: edits and placement on the routed dpe database
 #===============================================================================
 
-read_db $::env(RESULTS_DIR)/../base/6_final.odb
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb eco_start.sdc
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
-set db    [ord::get_db]
+set_dont_use $::env(DONT_USE_CELLS)
 
-set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
+
+puts "eco_apply: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Nets made by the edits have no extracted parasitics and time as wire loads,
+# which made the chain head behind the new port buffer look 8 ps short of
+# hold. Hold repair is therefore decided on the extracted timing, here.
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+
+# Scan ports that meet a flop with no buffer
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_* [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isSequential]} {
+        lappend bare_ports $bterm
+    }
+}
+
+# With timing met and every port buffered, the routed database goes on as it is
+if {!$hold_miss && [sta::worst_slack_cmd max] >= 0 && ![llength $bare_ports]} {
+    puts "eco_apply: timing met at every corner and every scan port buffered, no edit"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    exit 0
+}
+
+#-------------------------------------------------------------------------------
+# Edits
+#-------------------------------------------------------------------------------
+set start {}
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# The global router must be open while cells change master, or its callback
+# crashes. It drops the wires of every net that it marks, on threshold-voltage
+# twins too, so those nets are routed again with the rest.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Port buffers
+set core      [$block getCoreArea]
+set dbu       [$block getDbUnitsPerMicron]
+foreach bterm $bare_ports {
+    set net [$bterm getNet]
+    set pin [$bterm getBBox]
+    set x [expr {double(min(max([$pin xMin], [$core xMin]), [$core xMax])) / $dbu}]
+    set y [expr {double(min(max([$pin yMin], [$core yMin]), [$core yMax])) / $dbu}]
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -location [list $x $y] -buffer_name port_buffer_$name
+    puts "eco_apply: port buffer on [$bterm getName]"
+}
+
+# Setup by threshold voltage and size
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -sequence vt_swap,sizeup -setup_margin 2 -verbose
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Hold only where an endpoint misses
+if {$hold_miss} {
+    repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+}
+
+puts "eco_apply: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+#-------------------------------------------------------------------------------
+# Legalization of the changed cells
+#-------------------------------------------------------------------------------
+# Every cell that the edits left alone is LOCKED, so that the legalizer moves
+# only new and resized cells and keeps the wires of the rest valid.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]
+        || [lindex [dict get $start $name] 1] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] ne [$inst getLocation]
+        && [lsearch -exact $changed $inst] < 0} {
+        error "eco_apply: [$inst getName] moved but was not changed"
+    }
+}
+puts "eco_apply: [llength $changed] cells new or changed"
+
+#-------------------------------------------------------------------------------
+# Incremental global route
+#-------------------------------------------------------------------------------
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# The router has also dropped the wires of any net it marked itself
+set unrouted [open $::env(RESULTS_DIR)/eco_nets.txt w]
 set count 0
-while {[gets $swaps line] >= 0} {
-    lassign $line name master_name
-    set inst   [$block findInst $name]
-    set master [$db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        error "eco_apply: cannot swap $name to $master_name"
-    }
-    if {[regsub {_SL$} $master_name _L] ne [regsub {_SL$} [[$inst getMaster] getName] _L]} {
-        error "eco_apply: $name is [[$inst getMaster] getName], not a twin of $master_name"
-    }
-    $inst swapMaster $master
-    incr count
-}
-close $swaps
-puts "eco_apply: $count cells swapped"
-
-# Every net keeps its wires
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        error "eco_apply: [$net getName] has no wires"
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getGuides]] == 0} {
+            error "eco_apply: [$net getName] has neither wires nor guides"
+        }
+        puts $unrouted [$net getName]
+        incr count
     }
 }
+close $unrouted
+puts "eco_apply: [dict size $touched] nets touched, $count nets to route"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb

@@ -167,7 +167,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_ECO)/6_final.odb
 
 $(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl \
-                          $(FLOW_ROOT)/constraints/dpe.sdc
+                          $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/constraints/dpe.sdc
 	rm -rf $(FLOW_ECO) $(FLOW_WORK)/logs/asap7/dpe/eco $(FLOW_WORK)/reports/asap7/dpe/eco
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_ROOT)/constraints/dpe.sdc $(FLOW_ECO)/eco_start.sdc
@@ -175,6 +175,7 @@ $(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl 
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_1_fill.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $@
 
 $(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/6_1_fill.odb
