@@ -24,9 +24,15 @@ R3   04c73a9  clock tree   3      +0.1      0.0       +12.0      n/a       n/a  
 R3   04c73a9  glob. route  3      -23.0     -518.4    +12.0      0         n/a  n/a         route-3.rst
 R3   04c73a9  det. route   3      -3.0      -4.7      +0.08      0         0    9,003       route-3.rst
 R3E  b229d2d  ECO          3      +2.0      0.0       +0.08      0         0    9,003       route-3.rst
+R4   415ad2f  placement    3      -3.9      -4.5      -12.0      n/a       n/a  7,848       route-4.rst
+R4   415ad2f  clock tree   3      +0.4      0.0       +16.0      n/a       n/a  n/a         route-4.rst
+R4   415ad2f  glob. route  3      0.0       0.0       +16.0      0         n/a  n/a         route-4.rst
+R4   415ad2f  det. route   3      +1.4      0.0       +5.3       0         n/a  n/a         route-4.rst
+R5   e8d74f9  clock tree   3      +0.4      0.0       +16.0      n/a       n/a  n/a         route-4.rst
+R5   e8d74f9  glob. route  3      +0.3      0.0       +16.0      0         n/a  n/a         route-4.rst
 ===  =======  ===========  =====  ========  ========  =========  ========  ===  ==========  ===============
 
-The routed rows of R1 and R3 and the ECO row of R3E give the sign-off figures (``signoff run`` with extracted
+The routed rows of R1, R3 and R4 and the ECO row of R3E give the sign-off figures (``signoff run`` with extracted
 parasitics, slow corner for setup and fast corner for hold, both modes).
 
 Hold at placement is judged with ideal clocks before hold repair, so it is given

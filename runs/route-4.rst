@@ -1,0 +1,157 @@
+=====================================================
+Run record: closing run at the frozen RTL (R4)
+=====================================================
+
+1 Purpose
+=========
+
+R4 runs the flow at commit 415ad2f on 8 threads, from the synthesis and
+floorplan of R3 (same RTL, same outline) through placement, tree, routing and
+the ECO stage. It answers the faults that R3 left: a bare scan input, three
+port registers over 50 ps from the mean clock arrival, 9,621 hold buffers for
++0.08 ps of hold at FF, clones from a bisection of places alone, an ECO stage
+that could not add a cell, and setup lost between placement and global route.
+
+2 Placement
+===========
+
+The floorplan is that of R3: die 187.326 x 125.280 um, core 180.846 x 120.960
+um, 55.69% starting utilization. The stitch hook now gives every scan input a
+port buffer at its pin, and orders each chain by clock gate before location.
+The clone hook keeps the group of sinks with the worst placed slack on the
+original flop and places each clone at its group's centroid weighted by
+criticality.
+
+.. code-block:: text
+
+   clone_fanout: 90 flops over 32 sinks, 113 clones
+   scan_stitch: chain 6, 518 flops
+   setup wns      -3.9 ps
+   setup tns      -4.5 ps
+   cells          54054
+   SL             1455 (2.7%)
+   flop fanout    28 at most, 0 over 32
+   check_floorplan: PASS
+   scan_shift: PASS
+
+Placed setup ends at -3.9 ps against -7.6 ps in R3. Scan shift passes on all
+16 chains of the placed netlist (15 of 518 or 519 flops on clk, 104 on hclk).
+
+3 Clock tree
+============
+
+3.1 Cause
+---------
+
+Three things made R3's hold repair large. The tree builder put the eight SRAM
+clock pins on its macro tree with the 27 clock gates, apart from the register
+tree, and clocked them up to 58 ps after the register mean. The flow modelled
+clock wire as M5 (19.3 ohm/um), while the router gave R3's clock 58% of its
+wire on M2 and M3 and 37% on M4 and M5, a length-weighted 31.9 ohm/um. And
+the scan chains ran by location alone, so most shifts crossed from one gated
+branch to another. The HB delay cells were barred by the platform's ``*xp*``
+pattern, so each hold fix was a chain of BUFx2 (5,468 of R3's 9,621 hold
+buffers drove another hold buffer).
+
+3.2 Fix
+-------
+
+``flow/clock_tree.tcl`` takes the SRAM clock pins off the clock net before the
+tree and sets the measured wire model. ``flow/clock_tree_repair.tcl`` gives
+each SRAM a clock buffer of its own, fed from the ungated trunk where it
+arrives about 40 ps before the register mean at FF, moves port registers more
+than 20 ps from the mean to a nearby leaf of their own gate, and frees the HB
+cells for hold repair alone. The hold margin is 16 ps: 99.9% of R3's register
+paths at FF lay within 12.5 ps of sign-off's extraction, and 3.5 ps are kept.
+
+.. code-block:: text
+
+   clock_tree: 8 SRAM clock pins off the clock net
+   [INFO CTS-0036]  inserted 26 delay buffers
+   clock_tree_repair: clk mean arrival 456.1 ps slow, 238.0 ps fast, 7774 registers
+   clock_tree_repair: u_filter.u_line1.u_macro clock at 367.8 ps slow, 197.2 ps fast
+   clock_tree_repair: u_ray.u_ray1.u_macro clock at 474.8 ps slow, 252.5 ps fast
+   clock_tree_repair: 346 port registers, 69 moved to another leaf
+   [INFO RSZ-0046] Found 4151 endpoints with hold violations.
+   worst slack max 0.4
+   worst slack min 16.0
+
+The four ray SRAMs found no early tap near their pins and stay within 14 ps of
+the register mean at FF. The tree stage ends with 3,666 hold cells (all
+HB4xp67), against 9,020 hold buffers at the same stage of R3.
+
+4 Global route
+==============
+
+Global routing found no overflow (M2 38.2%, M3 33.1% of their resources).
+Setup repair, which may now take SLVT cells, started from -28.6 ps and ended
+met; hold repair found 424 endpoints at the 16 ps margin.
+
+.. code-block:: text
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -28.608 |    -2533.7 |     -948.2 |    125 | u_ray.part_low\[23\]$_DFF_P_/D
+   final |       9 |     231 |       18 |      1 |    25 |    +0.0% |    0.011 |    -1359.5 |        0.0 |      0 | u_ray.part_high\[24\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 424 endpoints with hold violations.
+
+The worst paths at global route are the lane candidate sums
+(``g_lane[0].u_lane.c0_b``), the partial products of the ray unit
+(``u_ray.part_low``) and the scale product. The lane sum is a ripple carry of
+18 MAJx2 stages at about 40 ps each, 700 ps of the 1,000 ps period. The same
+path launches from a select flop on the ungated register branch, which
+arrives 63 ps after the lane's gated branch that captures it, so the tree's
+balance of gated against free branches costs it a further 63 ps. A faster
+carry structure in synthesis and a gate-aware balance of the tree are the
+causes that remain; neither was changed in this run.
+
+After global route the block holds 4,051 hold cells in 62,614 instances. Of
+the pins they drive, 3,074 are scan inputs, 1,198 logic, 207 data inputs and 32
+SRAM inputs, and only 135 another hold cell.
+
+5 Detailed route and sign-off of the routed database
+====================================================
+
+Detailed routing ended with no violation after 1 h 19 min on 8 threads (R3: 2
+h 0 min), at a peak of 21.2 GB.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:52:38, elapsed time = 01:18:45, memory = 18286.73 (MB), peak = 21187.11 (MB)
+
+A partial sign-off on the routed database (``signoff run --only
+parasitics,slack,clocks,electrical``, configuration pointed at
+``base/6_final.odb``) passed parasitics and slack: setup +1.4 ps and hold
++5.3 ps, the worst of all corners and both modes. It failed three items:
+
+.. code-block:: text
+
+   fail fanout/func/SS: 1 pins over; worst clkbuf_3_0__f_u_depth.u_input.gated_clk_pixel/Y 65 (at most 32)
+   fail port_skew/func/SS/clk: 0.053285 ns (at most 0.05), u_depth.u_atan.out_phase[1]$_DFF_P_/CLK at 0.3119, mean 0.3652; 2 of 262 port registers over
+   fail slew/func/TT: 122.13 ps (at most 60), u_depth.u_input.beat1_data[55]$_DFF_P_/CLK; 47 of 7880 pins over
+
+The fanout and the slew have one cause: the port-register step took a
+mid-level clock buffer for a leaf, because some registers hang on it beside
+the next level of buffers, and moved 65 stream registers onto it. The step
+now takes only buffers that drive registers alone, at most 24 of them, and
+moves registers more than 15 ps from the mean (commit e8d74f9; R5
+runs from the tree on with it). The two port registers over 50 ps lie 53 ps
+early, and the step had left them on their leaves.
+
+6 Run R5: the tree again with the leaf limit
+============================================
+
+R5 starts from the placement of R4 and runs the tree, global route, detailed
+route and the ECO stage again with the corrected port-register step.
+
+.. code-block:: text
+
+   clock_tree_repair: 346 port registers, 135 moved to another leaf, at most 28 registers on a leaf
+   [INFO RSZ-0046] Found 4195 endpoints with hold violations.
+   [INFO RSZ-0046] Found 382 endpoints with hold violations.
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -28.575 |    -2526.8 |     -924.0 |    125 | u_ray.part_low\[23\]$_DFF_P_/D
+   final |      10 |     236 |       18 |      1 |    27 |    +0.0% |    0.297 |    -1358.6 |        0.0 |      0 | u_depth.u_unwrap.g_lane\[0\].u_lane.c0_b\[18\]$_
+
+Global routing again found no overflow (M2 38.1%, M3 33.2%). After it the
+block holds 4,050 hold cells in 62,612 instances; of the pins they drive,
+3,075 are scan inputs, 1,206 logic, 197 data inputs, 32 SRAM inputs and 130
+another hold cell.
