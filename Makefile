@@ -78,7 +78,7 @@ latency:
 # CLONE_SPEF names one, and with parasitics estimated from placement otherwise.
 CLONE_SPEF ?=
 CLONE_RUN  ?=
-SLOW_LIBS   = $(shell $(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+SLOW_LIBS   = $(FLOW_SLOW_LIBS)
 
 clone-list:
 	@$(call own_check,clone_list,DB=$(CHECK_DB) SPEF=$(CLONE_SPEF) RUN="$(CLONE_RUN)" LIBS="$(SLOW_LIBS)" \

@@ -37,9 +37,29 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# With timing met and every port buffered, the routed database goes on as it is
-if {!$hold_miss && [sta::worst_slack_cmd max] >= 0 && ![llength $bare_ports]} {
-    puts "eco_apply: timing met at every corner and every scan port buffered, no edit"
+# Port registers clocked too early, from scripts/port_skew.tcl at SS
+set early_registers {}
+set early_file $::env(RESULTS_DIR)/eco_early_ports.txt
+if {![file exists $early_file]} {
+    error "eco_apply: $early_file is missing"
+}
+set channel [open $early_file]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {![regexp {^(\S+) (-[0-9.]+)$} $line -> name skew]} {
+        error "eco_apply: cannot read '$line' in $early_file"
+    }
+    lappend early_registers $name $skew
+}
+close $channel
+
+# With timing met, every port buffered and every port register near the mean
+# clock arrival, the routed database goes on as it is
+if {!$hold_miss && [sta::worst_slack_cmd max] >= 0 && ![llength $bare_ports]
+    && ![llength $early_registers]} {
+    puts "eco_apply: timing met at every corner, every scan port buffered and no early port register, no edit"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     exit 0
 }
@@ -71,6 +91,30 @@ foreach bterm $bare_ports {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
         -location [list $x $y] -buffer_name port_buffer_$name
     puts "eco_apply: port buffer on [$bterm getName]"
+}
+
+# Clock delay at early port registers
+# Each BUFx2 adds about 20 ps at SS to a single clock pin, and the register is
+# brought to within about 30 ps of the mean.
+set skew_buffers 0
+foreach {name skew} $early_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_apply: no register $name"
+    }
+    lassign [$inst getLocation] x y
+    set count [expr {max(1, int(ceil((-$skew - 30.0) / 20.0)))}]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+        [[$inst findITerm CLK] getNet] setSigType CLOCK
+        incr skew_buffers
+    }
+    puts "eco_apply: $name clocked [format %.1f [expr {-$skew}]] ps early, $count clock buffers"
+}
+if {$skew_buffers} {
+    set hold_miss 1
 }
 
 # Setup by threshold voltage and size

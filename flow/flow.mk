@@ -78,6 +78,13 @@ define flow_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
+# Slow-corner Liberty files, for the checks and the ECO
+FLOW_SLOW_LIBS = $(shell $(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+# Port registers clocked more than ECO_SKEW_LIMIT ps before the mean arrival at
+# SS get a clock buffer in the ECO, 5 ps inside the limit of 50 ps
+ECO_SKEW_LIMIT ?= 45
+
 FLOW_TARGETS = synth floorplan place cts grt route final eco check-floorplan power-sources ir-drop
 
 .PHONY: $(FLOW_TARGETS) flow-always
@@ -167,13 +174,18 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_ECO)/6_final.odb
 
 $(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl \
-                          $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/constraints/dpe.sdc
+                          $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/constraints/dpe.sdc \
+                          $(FLOW_ROOT)/scripts/port_skew.tcl
 	rm -rf $(FLOW_ECO) $(FLOW_WORK)/logs/asap7/dpe/eco $(FLOW_WORK)/reports/asap7/dpe/eco
 	mkdir -p $(FLOW_ECO)
 	cp $(FLOW_ROOT)/constraints/dpe.sdc $(FLOW_ECO)/eco_start.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_1_fill.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_ECO)/eco_start.spef LIBS="$(FLOW_SLOW_LIBS)" \
+	  EARLY_FILE=$(FLOW_ECO)/eco_early_ports.txt EARLY_LIMIT=$(ECO_SKEW_LIMIT) \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/port_skew.tcl > $(FLOW_WORK)/logs/asap7/dpe/eco/6_eco_port_skew.log
+	tail -n 6 $(FLOW_WORK)/logs/asap7/dpe/eco/6_eco_port_skew.log
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $@

@@ -2,10 +2,12 @@
 # port_skew.tcl: clock arrival of port registers by interface
 #===============================================================================
 # Usage: DB=<odb> LIBS=<Liberty files of one corner> SPEF=<spef of that
-#        corner> openroad -exit port_skew.tcl
+#        corner> [EARLY_FILE=<file> EARLY_LIMIT=<ps>] openroad -exit port_skew.tcl
 # A record for the run notes, in the func mode: for each port group, the
 # registers on its port paths and their clock arrival against the mean
-# arrival over every register of the same clock.
+# arrival over every register of the same clock. With EARLY_FILE, the port
+# registers whose clock comes more than EARLY_LIMIT before the mean are
+# written there with their skew, for the ECO stage.
 
 foreach name {DB LIBS SPEF} {
     if {![info exists ::env($name)] || ![llength $::env($name)]} {
@@ -90,6 +92,7 @@ foreach {group patterns} $groups {
     set over 0
     dict for {name inst} $registers {
         set skew [expr {[clock_arrival $inst] - [dict get $means [port_clock $inst]]}]
+        dict set port_skews $name $skew
         if {abs($skew) > abs($worst)} {
             set worst $skew
             set worst_name $name
@@ -99,4 +102,20 @@ foreach {group patterns} $groups {
         }
     }
     puts [format "%-8s %9d %+9.1f %9d %s" $group [dict size $registers] $worst $over $worst_name]
+}
+
+#-------------------------------------------------------------------------------
+# Early port registers for the ECO
+#-------------------------------------------------------------------------------
+if {[info exists ::env(EARLY_FILE)]} {
+    set channel [open $::env(EARLY_FILE) w]
+    set early 0
+    dict for {name skew} $port_skews {
+        if {$skew < -$::env(EARLY_LIMIT)} {
+            puts $channel [format "%s %.1f" $name $skew]
+            incr early
+        }
+    }
+    close $channel
+    puts "port_skew: $early port registers more than $::env(EARLY_LIMIT) ps early"
 }

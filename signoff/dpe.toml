@@ -40,7 +40,8 @@ model = ["rtl/models/fakeram7_128x64.v"]
 #-------------------------------------------------------------------------------
 # Timing ECO on the routed database
 #-------------------------------------------------------------------------------
-# The ECO swaps the threshold voltage of a few cells and changes nothing else.
+# Buffers, sizes and threshold voltages only; cells that the ECO leaves alone
+# keep their places.
 [frozen]
 start = "build/flow/results/asap7/dpe/base/6_final.odb"
 keep  = ["logic", "placement", "pins", "outline"]
