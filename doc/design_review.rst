@@ -5,9 +5,9 @@ Hipped-DPE depth engine: design review table
 1 Scope
 =======
 
-The architecture plan was reviewed against the statement of work before any
-design work. Each finding below is a concrete case worked through the plan, with
-its severity, the fix now in the specification or the reason for none, and the
+The plan of the block was reviewed against its requirements before any design
+work. Each finding below is a concrete case worked through the plan, with its
+severity, the fix in the specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their ``+test``
 argument of ``tb/dpe_tb.v``. A second review of the plan added the cases of
 section 3.

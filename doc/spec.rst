@@ -513,8 +513,10 @@ into about 1,450 um2, so the grid is checked there first.
 The SDC is in ps and fF. Uncertainty is 30 ps for setup and 8 ps for hold, with
 5% derates on cells and nets early and late and 10% on the SRAMs. The port budgets
 are 400 ps on the tap stream, 450 ps on the point stream and 1.25 ns each way on
-the AHB, counted from the mean clock arrival. In ``shift`` every port has 20% of
-the 10 ns period. Crossings between ``clk`` and ``hclk`` carry ``set_max_delay
+the AHB, counted from the mean clock arrival. Every register on a port path is
+clocked within 5% of the period of the mean arrival of its clock at every
+corner, 50 ps on ``clk`` and 125 ps on ``hclk``, so that the budgets hold for
+each port bit. In ``shift`` every port has 20% of the 10 ns period. Crossings between ``clk`` and ``hclk`` carry ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``. Setup is judged at SS
 0.63 V 100 C, and hold at SS and FF.
 
@@ -546,7 +548,8 @@ Total                                     51,000
 =======
 
 Scan uses 16 chains: 15 in the ``clk`` domain and one in the ``hclk`` domain,
-stitched by location, with no chain ending on a synchronizer's first stage. The
+stitched by clock gate and then by location, each with a port buffer at its
+input and output pins, with no chain ending on a synchronizer's first stage. The
 reference model is bit-exact and generates the test vectors. The top-level
 testbench checks every point word against the model. The latency from the last
 tap beat to the corrected distance is measured by a bench of ``dpe_depth`` at its

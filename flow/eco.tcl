@@ -13,9 +13,8 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics at both corners
 #-------------------------------------------------------------------------------
 # Extraction rewrites the wires of the database that it runs on, and the
-# detailed router then finds violations by the hundred thousand among nets
-# that the ECO never touched. This session therefore writes the SPEF only, and
-# eco_apply.tcl makes the edits on a fresh copy of the routed database.
+# detailed router then finds violations among nets that the ECO never touched.
+# This session writes the SPEF only, and eco_apply.tcl edits a fresh copy.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/eco_start.spef
@@ -27,7 +26,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
-puts "eco: before repair"
+puts "eco: extracted timing"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

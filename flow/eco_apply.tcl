@@ -19,9 +19,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Nets made by the edits have no extracted parasitics and time as wire loads,
-# which made the chain head behind the new port buffer look 8 ps short of
-# hold. Hold repair is therefore decided on the extracted timing, here.
+# Hold repair is decided here, on extracted timing, because the nets that the
+# edits make time as wire loads and read a few ps short of hold.
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 
 # Scan ports that meet a flop with no buffer

@@ -4,20 +4,24 @@
 
 set script     [file normalize [info script]]
 set pins_file  $::env(RESULTS_DIR)/eco_access_pins.txt
+set nets_file  $::env(RESULTS_DIR)/eco_violation_nets.txt
 set max_rounds 3
+set max_iterations 8
 
 #-------------------------------------------------------------------------------
 # Rounds
 #-------------------------------------------------------------------------------
 # The detailed router can stop with DRT-1231 on a pin of a net that the ECO
-# did not touch. Each round therefore runs in a session of its own, and the
-# nets of such pins lose their wires in the next round.
+# did not touch, or end with spacing violations against the kept wires of a
+# neighbour of a new or resized cell, which it cannot move. Each round runs in
+# a session of its own, and in the next round the nets of such pins and
+# violations lose their wires and are routed with the rest.
 if {[file exists $::env(RESULTS_DIR)/6_1_fill.odb]} {
     puts "eco_route: no edit, nothing to route"
     exit 0
 }
 if {![info exists ::env(ECO_ROUTE_ROUND)]} {
-    file delete $pins_file
+    file delete $pins_file $nets_file
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set log $::env(LOG_DIR)/6_eco_route_$round.log
         set ::env(ECO_ROUTE_ROUND) $round
@@ -34,6 +38,10 @@ if {![info exists ::env(ECO_ROUTE_ROUND)]} {
         }
         if {!$failed} {
             exit 0
+        }
+        if {[regexp {eco_route: \d+ router violations on (\d+) nets} $text -> count]} {
+            puts "eco_route: round $round ended with violations on $count nets"
+            continue
         }
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
         if {$pins eq ""} {
@@ -84,6 +92,21 @@ if {[file exists $pins_file]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             puts "eco_route: [$net getName] rerouted for pin $pin"
+        }
+    }
+    close $channel
+}
+
+if {[file exists $nets_file]} {
+    set channel [open $nets_file]
+    foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco_route: [$net getName] rerouted for a violation"
         }
     }
     close $channel
@@ -147,16 +170,37 @@ puts "eco_route: [expr {[llength $parked] / 2}] nets off the route"
 #-------------------------------------------------------------------------------
 set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $max_iterations -verbose 1
 
 if {![file exists $drc_report]} {
     error "eco_route: no router report"
 }
 set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+set text [read $channel]
 close $channel
+set violations [regexp -all -line {^\s*violation type:} $text]
 if {$violations > 0} {
-    error "eco_route: $violations router violations, see $drc_report"
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco_route: no net $name in $drc_report"
+        }
+        if {![$net isSpecial]} {
+            dict set names [$net getName] 1
+        }
+    }
+    if {![dict size $names]} {
+        error "eco_route: $violations router violations on supply nets alone, see $drc_report"
+    }
+    set channel [open $nets_file a]
+    puts $channel [join [dict keys $names] \n]
+    close $channel
+    puts "eco_route: $violations router violations on [dict size $names] nets, see $drc_report"
+    exit 1
 }
 
 foreach {net wire} $parked {

@@ -1,8 +1,9 @@
 #===============================================================================
-# flow.mk: dpe synthesis, floorplan and placement through ORFS
+# flow.mk: dpe flow stages through ORFS, routed ECO and flow checks
 #===============================================================================
-# A stage reruns only when the content of its inputs changes. Each stage keeps
-# a sum file that is rewritten only when the sums of its inputs differ.
+# Up to placement, a stage reruns only when the content of its inputs changes:
+# each keeps a sum file that is rewritten only when the sums differ. From the
+# tree on, stages follow the dates of the files that they read.
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
