@@ -6,8 +6,8 @@ Run record: closing run at the frozen RTL (R4)
 =========
 
 R4 runs the flow at commit 415ad2f on 8 threads, from the synthesis and
-floorplan of R3 (same RTL, same outline) through placement, tree, routing and
-the ECO stage. It answers the faults that R3 left: a bare scan input, three
+floorplan of R3 (same RTL, same outline) through placement, tree and routing,
+and ends with a partial sign-off of the routed database. It answers the faults that R3 left: a bare scan input, three
 port registers over 50 ps from the mean clock arrival, 9,621 hold buffers for
 +0.08 ps of hold at FF, clones from a bisection of places alone, an ECO stage
 that could not add a cell, and setup lost between placement and global route.
@@ -140,8 +140,10 @@ early, and the step had left them on their leaves.
 6 Run R5: the tree again with the leaf limit
 ============================================
 
-R5 starts from the placement of R4 and runs the tree, global route, detailed
-route and the ECO stage again with the corrected port-register step.
+R5 starts from the placement of R4 and runs the tree and global route again
+with the corrected port-register step. Its detailed route was stopped in the
+first pass by a stop of the machine, so R6 (section 7) repeats it from a clean
+build.
 
 .. code-block:: text
 
@@ -155,3 +157,119 @@ Global routing again found no overflow (M2 38.1%, M3 33.2%). After it the
 block holds 4,050 hold cells in 62,612 instances; of the pins they drive,
 3,075 are scan inputs, 1,206 logic, 197 data inputs, 32 SRAM inputs and 130
 another hold cell.
+
+7 Run R6: clean build to sign-off
+=================================
+
+R6 runs ``make signoff`` steps from an empty build folder at commit 46e34a9
+(flow) and 74f0baf (ECO stage), on 8 threads. Synthesis, floorplan and
+placement repeat R4 to the cell (12,182.5 um2 synthesized, 55.69%, 54,054
+placed cells, 1,455 SLVT, -3.9 ps), and the tree and global route repeat R5
+line for line (mean arrival 456.1 ps at SS, 135 port registers moved, 4,195
+hold endpoints; setup -28.6 ps before repair and +0.3 ps after, no
+overflow). Detailed routing ended with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18844.
+   [INFO DRT-0199]   Number of violations = 3099.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:14:54, elapsed time = 01:37:48, memory = 18548.39 (MB), peak = 21206.46 (MB)
+
+7.1 Routed database before the ECO
+----------------------------------
+
+The ECO stage extracts the routed database and times it at both corners:
+setup -8.2 ps (13 endpoints, the worst the lane sums ``c2_b``), hold +5.7 ps.
+``scripts/port_skew.tcl`` on the same SPEF at SS gives the port registers by
+group against the ``clk`` mean arrival of 364.2 ps:
+
+.. code-block:: text
+
+   group    registers  worst ps   over 50 worst register
+   s_axis         175     -37.5         0 u_depth.u_input.beat1_data\[54\]$_DFF_P_
+   pt              57     +19.0         0 u_ray.pt_valid$_SDFF_PP0_
+   ahb             83      -4.6         0 u_ahb.req_wdata\[29\]$_DFFE_PP_
+   scan            32     -58.5         2 u_depth.u_atan.table_delta\[8\]$_SDFF_PP0_
+
+A partial sign-off of this database (``--only
+parasitics,clocks,electrical,antenna,routing,placement,structure``) agrees:
+electrical passes, with a port buffer at every scan port, no fanout over 32
+and no clock slew over 60 ps, and clocks fails on port skew alone.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 291 s
+   FAIL  clocks       15 of 16 items passed, 745 s
+           fail port_skew/func/SS/clk: 0.058511 ns (at most 0.05), u_depth.u_atan.table_delta[8]$_SDFF_PP0_/CLK at 0.3057, mean 0.3642; 2 of 262 port registers over
+
+The two registers are the scan ends ``u_depth.u_atan.table_delta[8]`` (58.5
+ps early) and ``u_depth.u_atan.out_phase[1]`` (55.4 ps early), on the early
+branch of the arctangent's gated clock.
+
+Sign-off of the same database (``--only slack,corners,sdc`` and ``--only
+drc,lvs,grid,macros,ir,power,equiv,crossings``) passes every item but setup
+at SS, which misses by 8.2 ps on 7 endpoints (20.2 ps in all), the worst from
+``u_regs.addr_q[15]`` to a configuration register. DRC, LVS, the grid, IR
+drop (1.18%), power (71.1 mW) and equivalence pass.
+
+7.2 Clock tree and hold against R3
+----------------------------------
+
+The following table compares the sign-off figures of the routed databases of
+R3 and R6, before either ECO.
+
+=======================================  ==============  ==============
+Figure                                   R3              R6
+=======================================  ==============  ==============
+clock skew, ``clk`` (clocks check)       143.3 ps        129.2 ps
+mean ``clk`` arrival SS / TT / FF        362 / 268 / 216 364.2 / 269.4 / 217.8 ps
+worst clock slew at TT                   60 ps           55.1 ps
+hold cells                               9,621           4,050
+hold slack FF / TT / SS                  +0.08 / +10.3   +7.7 / +17.8
+                                         / +18.0 ps      / +24.7 ps
+setup slack SS                           -3.0 ps         -8.2 ps
+standard-cell area                       9,003 um2       8,676 um2
+=======================================  ==============  ==============
+
+Every hold cell of R6 is an HB4xp67. The insertion delay is unchanged: the
+SRAM clocks and the wire model changed the balance, not the depth of the
+tree, and a shorter tree would need a new trunk.
+
+7.3 ECO
+-------
+
+The ECO stage gives each port register more than 45 ps early two BUFx2 at its
+clock pin, then repairs setup by threshold voltage and size:
+
+.. code-block:: text
+
+   eco_apply: u_depth.u_atan.out_phase\[1\]$_DFF_P_ clocked 55.4 ps early, 2 clock buffers
+   eco_apply: u_depth.u_atan.table_delta\[8\]$_SDFF_PP0_ clocked 58.5 ps early, 2 clock buffers
+   final |       0 |       4 |        0 |      0 |     0 |    +0.0% |    5.327 |    -1348.1 |        0.0 |      0 | u_depth.u_unwrap.g_lane\[2\].u_lane.c2_b\[18\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 4 instances: 1 up, 0 up match, 0 down, 3 VT
+   eco_apply: 8 cells new or changed
+   eco_apply: 21 nets touched, 21 nets to route
+
+The first detailed route of the 21 nets, with every other wire kept and the
+wires far from them taken off, fell from 284 violations after the first pass
+to 109 and then stayed there, with the same wire length in each pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 284.
+   [INFO DRT-0267] cpu time = 01:52:11, elapsed time = 00:15:22, memory = 13223.72 (MB), peak = 15212.37 (MB)
+   [INFO DRT-0199]   Number of violations = 113.
+   [INFO DRT-0199]   Number of violations = 109.
+   Viol/Layer          M1     M2
+   Metal Spacing       44     65
+   [INFO DRT-0199]   Number of violations = 109.
+
+The kept nets have no guides, so the router cannot move them. The round was
+stopped after the fifth pass, before it wrote its violation report. The
+same route with the round limit below listed the 109 violations on 26 nets:
+23 clock nets with the tree's non-default rule (``clk``, ``hclk``, the
+``clknet_0_*`` roots and gated clocks such as ``u_regs.config_clk``) and 3
+signal nets. The route step now
+ends a round after 8 passes, lists the signal nets of the router's violation
+report, and routes them again in the next round with their wires removed.

@@ -1267,6 +1267,8 @@ module dpe_tb;
       exp_end = exp_ptr;
       reg_read_error(ADDR_ID);
       reg_write_error(ADDR_AMP_MIN, 32'h00000123);
+      // rst_n has been low since the injected access: 4 core cycles and two
+      // AHB transfers of at least 2 hclk cycles each, well over 2 core cycles
       release_core(1.3);
       read_through_release;
       shadow_reset;

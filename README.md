@@ -13,24 +13,31 @@ Configuration and tables load through a 32-bit AHB-Lite slave on its own clock.
 The block `dpe` is one flat ASAP7 block at 1.0 GHz with eight SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run R3](runs/route-3.png)
+<img src="runs/route-6.png" alt="Routed layout of run R6" width="600">
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
-design review is `doc/design_review.rst`. `make signoff` rebuilds the block from
-a clean checkout to GDS and runs the sign-off command and the project's checks;
-`make views` writes the hand-off views.
+The design is specified in *Hipped-DPE depth engine: specification*, its ports
+and registers in *Hipped-DPE depth engine: interface*, its hook-up to the SoC
+in *Hipped-DPE depth engine: integration notes*, and the review of its plan in
+*Hipped-DPE depth engine: design review table* (all in `doc/`). `make signoff`
+rebuilds the block from a clean checkout to GDS, runs the routed ECO, the
+sign-off command and the project's own checks; `make views` then writes the
+hand-off views.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 04c73a9. Run R3
-takes that RTL from synthesis to GDS with no router violation, and the timing
-ECO on its routed database (R3E, `make eco`) swaps 8 cells to SLVT and moves
-nothing. The full `signoff run` on R3E (S3E) passes every check but two, which
-stand open in `signoff/pending`: one scan input (`scan_in[6]`) has no port
-buffer, and three port registers lie 53.8 ps from the mean clock arrival
-against 50 ps. Setup and hold are met at every corner in both modes, and the
-routed netlist matches the RTL.
+The block is **not signed off**. The RTL is frozen at commit 04c73a9. Run R6
+builds it from an empty build folder at commit 46e34a9 to GDS with no router
+violation. Its routed database passes DRC, LVS, IR drop, power, equivalence,
+crossings and the electrical checks (every scan port now has its port buffer),
+and misses two items: setup at SS by 8.2 ps on 7 endpoints, and port skew, with
+two scan-end registers 58.5 ps before the mean clock arrival against 50 ps. The
+routed ECO of R6 (R6E) gives those two registers two clock buffers each and
+repairs setup by threshold voltage and size; its detailed route of the changed
+nets had not ended when this was written. `signoff/pending` lists both items.
+
+## Release
+
+Release 1.0 is not made: it needs `SIGNOFF PASS`.
 
 ## RTL freeze
 
@@ -42,61 +49,60 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. R3 is the
-flow at commit 04c73a9 to GDS, and R3E its timing ECO at commit b229d2d. S3E
-is `signoff run signoff/dpe.toml` with extracted parasitics on R3E, with the
-configuration of commit 1ff70af; S3 is the same on R3 before the ECO, and its
-figures are recorded in `runs/signoff.csv`.
+Each figure names the run that made it and the commit of that run. R6 is the
+flow at commit 46e34a9 from an empty build folder to GDS; S6 is `signoff run`
+with extracted parasitics on its routed database before the ECO (`--only` runs
+of the checks named, configuration of commit 77e32d6 pointed at that
+database). R3 and S3E are the earlier closing run and its full sign-off.
 The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | S3E bench and gatesim | met |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup WNS +2.0 ps at SS, +218 ps at TT (-3.0 ps at SS in S3 before the ECO) | S3E slack, R3E | met |
-| Hold | SS and FF, 8 ps uncertainty | +0.08 ps at FF, +10.3 ps at TT, +18.0 ps at SS | S3E slack, R3E | met |
-| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S3E crossings | met |
-| Modes | `func` and `shift` | both timed; shift setup slack 7.40 ns, hold as in func | S3E slack, R3E | met |
-| Clock tree | port registers within 50 ps of the mean arrival | 53.8 ps, 3 of 262 port registers over; latency 362 ps, slew 60 ps | S3E clocks, R3E | **open** |
-| Uncertainty, I/O budgets | 30/8 ps; 400, 450, 1250 ps | as in the SDC | S3E sdc | met |
-| Outline | 1.5:1 at 56% | 1.495:1, 55.69%, die 187.326 x 125.280 um (23,468.2 um2) | R3, 04c73a9 | met |
-| Layers | signals on M1 to M7 | routed on M2 to M7 | S3E routing, R3E | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S3E drc, lvs, routing, R3E | met |
-| Port buffers | a buffer at each switching port | `scan_in[6]` has none | S3E electrical, R3E | **open** |
-| ECO scope | sizes and buffers only, cells in place | 8 threshold-voltage swaps; logic, placement, pins and outline frozen | S3E frozen, R3E | met |
-| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S3E ir, R3E | met (estimate) |
-| Power | not bounded | 71.9 mW on the workload, 51.7 mW of it the SRAM estimates | S3E power, R3E | recorded |
-| Vt mix | SLVT at most 32% | 2.37% of 65,187 cells | `make vt-mix` on R3E | met |
-| Flop fanout | at most 32 sinks in the routed block | 32, after 113 clones from the placed loads | `make fanout` on R3E | met |
+| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | S3E bench and gatesim (R3E) | met on R3E; not yet run on R6 |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup -8.2 ps at SS on 7 endpoints, +231 ps at TT | S6 slack, R6, 46e34a9 | **open** |
+| Hold | SS and FF, 8 ps uncertainty | +7.7 ps at FF, +17.8 ps at TT, +24.7 ps at SS | S6 slack, R6, 46e34a9 | met |
+| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S6 crossings, R6 | met |
+| Modes | `func` and `shift` | both timed; shift setup slack 7.42 ns, hold as in func | S6 slack, R6 | met |
+| Clock tree | port registers within 50 ps of the mean arrival | 58.5 ps, 2 of 262 port registers over; skew 129.2 ps, insertion 364.2 ps at SS, slew 55.1 ps | S6 clocks, R6 | **open** |
+| Hold cells | fewer than half of R3's 9,621 | 4,050 HB4xp67 | R6 routed netlist | met |
+| Outline | 1.5:1 at 56%, frozen at RTL freeze | die 187.326 x 125.280 um (23,468.2 um2), 55.69% at the floorplan | R6, 46e34a9 | met |
+| Layers | signals on M1 to M7 | routed on M2 to M7 | S6 routing, R6 | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S6 drc, lvs, routing, R6 | met |
+| Port buffers | a buffer at each switching port | every port, `scan_in[6]` included | S6 electrical, R6 | met |
+| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S6 ir, R6 | met (estimate) |
+| Power | not bounded | 71.1 mW on the workload, 51.7 mW of it the SRAM estimates | S6 power, R6 | recorded |
+| Flop fanout | at most 32 sinks in the routed block | none over 32, after 113 clones from placed timing | S6 electrical, R6 | met |
 | Depth latency | at most 40 cycles | 38 cycles, every pixel | `scripts/latency.sh`, b69df7a | met |
 | Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `scripts/latency.sh`, b69df7a | met |
 | Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S3E goals | met |
 | Frame clear | 512 x 424 within 1 ms | 0.868 ms | `scripts/latency.sh`, b69df7a | met |
-| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R3 and R3E | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R4 placement | met |
 | Reset | no control output unknown after reset | none unknown | `make reset-x`, b69df7a | met |
-| Size | about 50,000 placed cells | 54,041 placed before the tree, 65,252 routed (50,413 logic cells) | R3 placement, S3E size | recorded |
+| Size | about 50,000 placed cells | 54,054 placed before the tree, 59,392 routed | R6 placement, S6 | recorded |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S3E mutants | met |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S3E coverage | met |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 20 of 24,523 RTL compare points rest on random cycles | S3E equiv and rtl, R3E | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, clocks and electrical open | `signoff run`, R3E | **open** |
+| Sign-off | SIGNOFF PASS | not run in full on R6 | | **open** |
 
 ## Open items
 
-- The items in `signoff/pending`: the port buffer of `scan_in[6]`, which needs
-  new wires, and the clock skew of three port registers, the worst the head of
-  scan chain 6 on an early branch next to the wiggling SRAM.
-- The first form of the timing ECO, which moved cells and routed 2,769 nets
-  again, did not converge in the detailed route (615,068 violations early in
-  its first pass); the cause is not established (record `runs/route-3.rst`).
-  Until a routed ECO works, a fix that needs new wires means a new run.
+- The two items in `signoff/pending`: setup at SS and the port skew of two
+  scan-end registers, both answered by the ECO of R6, which had not ended.
+- The lane candidate sums stay the worst setup paths at global route (-28.6 ps
+  before repair). Their carry is an 18-cell ripple that ABC's area recovery
+  makes from the flow's prefix tree, since its speed script drops the clock
+  period. A carry tree built from cells (run R7) took 17 ps of the loss but
+  7.9% more area and a starting utilization of 60.1%, and is not used.
 - Mutant 15 (the reset value of one bit of the divider's valid pipe) survives.
   The bit drives only the divider's clock-gate enable, so it adds a clock edge
-  or two after reset while the divider holds no pixel. A bounded formal
-  comparison of the arctangent unit with its mutant found no difference in the
-  valid outputs but did not finish, so this rests on reasoning, not on a proof.
-- The unwrap lanes take about 8,300 cells each, a third over the estimate, so
-  the block is about 54,000 placed cells at 3 lanes against the planned 50,000.
-- Hold repair at a 12 ps margin inserts about 9,600 buffers, most of them on
-  short scan links, and still leaves only +0.08 ps at FF after routing.
+  or two after reset while the divider holds no pixel. The specification
+  states no rule on when a unit's clock gate must be closed, and the bench
+  checks the block at its ports, so no bench assertion can tell the mutant
+  apart. A bounded formal comparison of the arctangent unit with its mutant
+  found no difference in the valid outputs but did not finish, so this rests
+  on reasoning, not on a proof.
+- The Liberty models of the views are optimistic at the ports against flat
+  timing of the routed netlist, by up to 38 ps at SS on the stream hold
+  (integration notes, section 8).
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
@@ -104,8 +110,9 @@ The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 
 The project needs these installed tools: `signoff` (the sign-off command; only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
-ASAP7 platform, Yosys, OpenROAD, Verilator 5, Icarus Verilog, Python 3, and
-`xvfb-run` for the layout pictures.
+ASAP7 platform, Yosys, OpenROAD, OpenSTA (`sta`), KLayout with its Python
+module, Verilator 5, Icarus Verilog, Python 3 with PyYAML, `flock`, and
+`xvfb-run` and ImageMagick `convert` for the layout pictures.
 
 ## Test command
 
@@ -120,6 +127,22 @@ lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, and the fanout and Vt checks.
 
+## Make targets
+
+| Target | What it does |
+|---|---|
+| `make ci` | the CI checks above |
+| `make bench`, `make mutants`, `make coverage` | the bench, mutants and coverage through `signoff run --only` |
+| `make synth` ... `make final` | flow stages `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` |
+| `make eco` | routed ECO on the final database (`flow/eco*.tcl`) |
+| `make signoff` | everything from a clean checkout: flow, ECO, `signoff run`, own checks |
+| `make own-checks` | four-state reset, latency, fanout with the clone list, Vt mix, scan shift on `CHECK_DB` |
+| `make check-floorplan` | floorplan, pin side, keep-out and scan check of the placed database |
+| `make port-skew` | port register clock arrival by interface group (`CHECK_DB`, `CLONE_SPEF`) |
+| `make views` | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, each read back |
+| `make picture` | layout picture of `PICTURE_DB` |
+| `make power-sources`, `make ir-drop` | supply feed points and the flow's drop estimate |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -129,8 +152,8 @@ database, the floorplan and scan check, and the fanout and Vt checks.
 | `model/` | bit-exact reference model and vector generator |
 | `tests/cases/` | vectors generated by `model/gen_cases.py` |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | ORFS configuration and Tcl hooks |
-| `scripts/` | project checks and generators |
+| `flow/` | ORFS configuration, Tcl hooks and the routed ECO |
+| `scripts/` | project checks, view writers and generators |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface and design review |
+| `runs/` | run table, run records, layout pictures and report excerpts |
+| `doc/` | specification, interface, integration notes and design review |
