@@ -49,6 +49,15 @@ export SYNTH_ARGS             = -noabc
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_CANONICALIZE_TCL = $(DPE_FLOW)/synth_keep.tcl
 
+# Trial R7, off by default: every $lcu built as a Kogge-Stone tree of cells,
+# which ABC does not remap into a ripple, in the die and core of RTL freeze
+DPE_CARRY_CELLS ?= 0
+ifeq ($(DPE_CARRY_CELLS),1)
+export SYNTH_OPERATIONS_ARGS = -extra-map $(DPE_FLOW)/lcu_kogge_stone_cells.v
+export DPE_FROZEN_DIE        = 0.000 0.000 187.326 125.280
+export DPE_FROZEN_CORE       = 3.240 2.160 184.086 123.120
+endif
+
 #-------------------------------------------------------------------------------
 # Floorplan
 #-------------------------------------------------------------------------------
@@ -58,7 +67,11 @@ export DPE_UTILIZATION = 56
 export DPE_ASPECT      = 1.5
 export DPE_CHANNEL     = 12.96
 
+ifeq ($(DPE_CARRY_CELLS),1)
+export PRE_FLOORPLAN_TCL  = $(DPE_FLOW)/outline_frozen.tcl
+else
 export PRE_FLOORPLAN_TCL  = $(DPE_FLOW)/outline.tcl
+endif
 export FOOTPRINT_TCL      = $(DPE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DPE_FLOW)/scan_swap.tcl
 export TAPCELL_TCL        = $(DPE_FLOW)/tapcell.tcl

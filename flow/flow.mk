@@ -53,7 +53,15 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) \
                     $(FLOW_ROOT)/constraints/dpe.sdc \
                     $(FLOW_ROOT)/flow/synth_keep.tcl
 
-FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v \
+ifeq ($(DPE_CARRY_CELLS),1)
+FLOW_SYNTH_VARS     += SYNTH_OPERATIONS_ARGS
+FLOW_SYNTH_INPUTS   += $(FLOW_ROOT)/flow/lcu_kogge_stone_cells.v
+FLOW_FLOORPLAN_VARS += DPE_FROZEN_DIE DPE_FROZEN_CORE
+FLOW_FLOORPLAN_INPUTS_TRIAL = $(FLOW_ROOT)/flow/outline_frozen.tcl
+endif
+
+FLOW_FLOORPLAN_INPUTS = $(FLOW_FLOORPLAN_INPUTS_TRIAL) \
+                        $(FLOW_RESULTS)/1_2_yosys.v \
                         $(FLOW_RESULTS)/1_synth.sdc \
                         $(FLOW_ROOT)/flow/outline.tcl \
                         $(FLOW_ROOT)/flow/floorplan.tcl \

@@ -91,7 +91,8 @@ The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
   before repair). Their carry is an 18-cell ripple that ABC's area recovery
   makes from the flow's prefix tree, since its speed script drops the clock
   period. A carry tree built from cells (run R7) took 17 ps of the loss but
-  7.9% more area and a starting utilization of 60.1%, and is not used.
+  7.9% more area and a starting utilization of 60.1%, and is not used
+  (record `runs/carry-trial.rst`; `DPE_CARRY_CELLS=1` repeats it).
 - Mutant 15 (the reset value of one bit of the divider's valid pipe) survives.
   The bit drives only the divider's clock-gate enable, so it adds a clock edge
   or two after reset while the divider holds no pixel. The specification
