@@ -6,16 +6,45 @@ Hipped-DPE depth engine: integration notes
 =======
 
 ``dpe`` is a flat hard block of 187.326 x 125.280 um (23,468.2 um2) in ASAP7,
-with 65,252 placed cells and eight fakeram SRAM macros. Signals are routed on M2
+with 59,392 placed cells and eight fakeram SRAM macros. Signals are routed on M2
 to M7, and M8 and M9 are left to the SoC. The 269 signal pins stand on the die
 edges on M4 and M5, and the supply pins are M7 straps over the core. The ports,
 registers and word formats are given in the interface document (Hipped-DPE
 depth engine: interface).
 
-Every figure in this document comes from run R3E, the timing ECO on the routed
-database of R3, or from its sign-off S3E. S3E passes every check but two, which
-stand open: ``scan_in[6]`` has no port buffer, and three ``clk`` port registers
-lie up to 53.8 ps from the mean clock arrival against a limit of 50 ps.
+The block is not signed off at R6. Run R6 builds it from an empty build folder
+with the flow of commit 46e34a9 and routes it with no router violation. S6 is
+the sign-off of R6's routed database with extracted parasitics, run in subsets
+of its checks (``signoff run --only``). Every figure in this document names its
+source, which is R6, S6 or the views of R6. Two items of S6 stand open:
+
+- Setup at SS misses by 8.2 ps on 7 endpoints.
+- Two ``clk`` port registers lie 58.5 ps and 55.4 ps from the mean clock
+  arrival, against a limit of 50 ps (section 3.1).
+
+The routed ECO of R6, which answers both items, had not completed. The hand-off
+views (section 8) are therefore written from the best routed database, that of
+R6 before its ECO, and they carry both open items. The main figures of S6 are
+listed in the following table.
+
+=================================  ======================================
+Figure                             S6
+=================================  ======================================
+setup slack, ``func``, SS          -8.2 ps on 7 endpoints (open)
+hold slack, FF / TT / SS           +7.7 / +17.8 / +24.7 ps
+setup slack, ``shift``, SS         +7.42 ns
+``clk`` skew / worst slew at TT    129.2 ps / 55.1 ps
+port register skew, SS             58.5 ps, 2 of 262 over 50 ps (open)
+placed cells / cell area           59,392 / 8,675.8 um2
+wire length                        313,731 um
+workload power                     71.1 mW, 51.7 mW of it SRAM estimates
+static drop                        1.18% (8.3 mV)
+DRC / LVS                          pass / pass
+clock domain crossings             139
+=================================  ======================================
+
+The bench of commit d766bb0 passes on the RTL of commit 04c73a9, which is the
+RTL of R6. The routed netlist of R6 has not been simulated.
 
 2 Pins
 ======
@@ -23,7 +52,9 @@ lie up to 53.8 ps from the mean clock arrival against a limit of 50 ps.
 Every signal pin sits on exactly one die edge. The pins are listed in the
 following table by edge, layer and bus, with their span along the edge measured
 from the lower-left corner of the die. The table was produced by
-``scripts/pin_map.tcl`` on the routed database of R3E.
+``scripts/pin_map.tcl`` on the routed database of R3E and checked against the
+abstract of the views of R6 (``dpe.lef``), in which every pin has the same
+edge, layer and position.
 
 =====  =====  =================  ====  ========================
 Edge   Layer  Port               Pins  Span along the edge (um)
@@ -59,7 +90,8 @@ The ``scan_in`` and ``scan_out`` pins alternate by chain along the south edge,
 in three groups at x = 9 to 16 um, 81 to 85 um and 149 to 182 um. The supply
 pins are M7 straps 0.544 um wide that run north to south from y = 2.151 to
 123.129 um. There are 34 ``VDD`` straps at a pitch of 5.4 um, from x = 4.59 to
-182.79 um, and 33 ``VSS`` straps, each 2.7 um east of a ``VDD`` strap.
+182.79 um, and 33 ``VSS`` straps, each 2.7 um east of a ``VDD`` strap. The
+strap positions were checked against the same abstract.
 
 3 Clocks and resets
 ===================
@@ -71,17 +103,36 @@ pins are M7 straps 0.544 um wide that run north to south from y = 2.151 to
 clock tree of its own, and to the SoC clock tree it is a sink with the insertion
 delay given below, which is also the reference of every port budget (section 4).
 The clocks are listed in the following table with the mean clock arrival at the
-registers and the spread of the port registers around it in S3E.
+registers in S6 and the spread of the port registers around it at SS in R6.
 
 =========  ========  =======  ==========================  ============================
 Clock      func      shift    Mean arrival SS / TT / FF   Port registers from the mean
 =========  ========  =======  ==========================  ============================
-``clk``    1.0 ns    10 ns    362 / 268 / 216 ps          53.8 ps at SS, limit 50 ps
-``hclk``   2.5 ns    10 ns    90 / 67 / 55 ps             4.9 ps at SS, limit 125 ps
+``clk``    1.0 ns    10 ns    364.2 / 269.4 / 217.8 ps    58.5 ps at SS, limit 50 ps
+``hclk``   2.5 ns    10 ns    91.0 / 67.7 / 55.0 ps       4.6 ps at SS, limit 125 ps
 =========  ========  =======  ==========================  ============================
 
-The ``clk`` tree has a skew of 143 ps, and its worst clock slew is 60 ps at TT.
-The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+The ``clk`` tree has a skew of 129.2 ps, and its worst clock slew is 55.1 ps at
+TT (S6). The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+
+The port registers of R6 are listed by port group in the following table, with
+the arrival of the worst register against the mean arrival of its clock at SS
+(``scripts/port_skew.tcl`` on the extracted routed database).
+
+============  =========  ========  ==========
+Group         Registers  Worst     Over 50 ps
+============  =========  ========  ==========
+Tap stream    175        -37.5 ps  0
+Point stream  57         +19.0 ps  0
+AHB           83         -4.6 ps   0
+Scan          32         -58.5 ps  2
+============  =========  ========  ==========
+
+The two registers over the limit are the scan ends
+``u_depth.u_atan.table_delta[8]`` (58.5 ps early) and
+``u_depth.u_atan.out_phase[1]`` (55.4 ps early), on the early branch of the
+gated clock of the arctangent. S6 counts 2 of 262 port registers over the
+limit, and this item is open at R6.
 
 3.2 Resets
 ----------
@@ -106,9 +157,9 @@ Reset        While asserted and released                       First access afte
              state return to their reset values, and table     discards beats up to the first one with
              contents are kept. An AHB access that starts or   ``s_axis_tuser`` high. An AHB access in the
              waits in this time gets ERROR and is not          first cycle after the release gets ERROR while
-             performed. A waiting access is answered only      the release crosses to ``hclk``. In the S3E
-             after ``clk`` has sampled the request in reset,   bench the access 9 ``clk`` cycles after the
-             so ``clk`` must run.                              release got OKAY.
+             performed. A waiting access is answered only      the release crosses to ``hclk``. The bench of
+             after ``clk`` has sampled the request in reset,   commit d766bb0 requires OKAY again after at
+             so ``clk`` must run.                              most 8 ERROR responses.
 ``hresetn``  The core keeps streaming with its configuration.  The first transfer may have its address phase
              An access in progress is abandoned without a      on the fifth rising edge of ``hclk`` after the
              response. The core performs it once if its        release. A transfer before that edge completes
@@ -167,27 +218,27 @@ the clock pin, with the clock arrival at the reference register added as a
 plain number. At an input the late arrival is added to the ``-max`` delay and
 the early arrival to the ``-min`` delay, and at an output they are taken off.
 The arrivals are given in the header of each hand-off SDC and are listed in the
-following table for the views of R3E, in ps.
+following table for the views of R6, in ps.
 
-========  ======  =====  =====  =====  ===================================================================
+========  ======  =====  =====  =====  =====================================================================
 Clock     Corner  Mean   Early  Late   Reference register clock pin
-========  ======  =====  =====  =====  ===================================================================
-``clk``   slow    362.1  331.7  392.4  ``u_depth.u_unwrap.g_lane[0].u_lane.mean_sum_c[23]$_DFF_P_/CLK``
-``hclk``  slow    89.6   81.4   97.9   ``u_ahb.hrdata[14]$_DFFE_PP_/CLK``
-``clk``   fast    216.0  198.3  233.7  ``u_ray.pt_data[39]$_DFFE_PP_/CLK``
-``hclk``  fast    54.8   50.1   59.5   ``u_ahb.error_q$_SDFFE_PP0P_/CLK``
-========  ======  =====  =====  =====  ===================================================================
+========  ======  =====  =====  =====  =====================================================================
+``clk``   slow    364.2  334.6  393.8  ``u_depth.u_unwrap.g_lane[1].u_lane.score_carry_g[10]$_DFF_P_/CLK``
+``hclk``  slow    91.0   82.6   99.3   ``u_ahb.u_sync_ack.q$_DFF_P_/CLK``
+``clk``   fast    217.8  200.2  235.4  ``u_depth.u_tag_delay.line[131]$_DFF_P_/CLK``
+``hclk``  fast    55.0   50.3   59.6   ``u_ahb.hrdata[12]$_DFFE_PP_/CLK``
+========  ======  =====  =====  =====  =====================================================================
 
-These are the reference registers that sign-off chose in S3E, and they are the
-same in ``func`` and ``shift``. At the slow corner, for example, the 400 ps
-budget of the tap stream becomes an input delay of 792.4 ps (``-max``) and
-331.7 ps (``-min``) from the ``clk`` edge at the pin, and the 450 ps budget of
-the point stream becomes an output delay of 57.6 ps (``-max``) and -331.7 ps
-(``-min``).
+The block's constraints chose these reference registers in the view sessions on
+R6's routed database, and they are the same in ``func`` and ``shift``. At the
+slow corner, for example, the 400 ps budget of the tap stream becomes an input
+delay of 793.8 ps (``-max``) and 334.6 ps (``-min``) from the ``clk`` edge at
+the pin, and the 450 ps budget of the point stream becomes an output delay of
+56.2 ps (``-max``) and -334.6 ps (``-min``).
 
 The mean arrival differs by corner, so the resolved delays do too, and every
 hand-off SDC serves one corner only. Read with the libraries of the other
-corner, it would move the ``clk`` budgets by up to 158.7 ps, the difference of
+corner, it would move the ``clk`` budgets by up to 158.4 ps, the difference of
 the late arrivals.
 
 5 Streams
@@ -206,7 +257,9 @@ back-pressure, so the point writer must accept a word in every cycle in which
 
 Scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
 hold the ``clk`` flops and chain 15 the ``hclk`` flops, 7,876 scan flops in all.
-The chains of R3E are listed in the following table.
+The chains of R6 are listed in the following table. They were traced in the
+netlist of the views of R6 (``dpe.v``) from each ``scan_out`` pin back through
+the buffers and scan flops to its ``scan_in`` pin.
 
 ================  ========  =====  ==================
 Chains            Clock     Flops  ``scan_out``
@@ -220,8 +273,8 @@ Every scan flop has an inverting output only, so a chain of odd length inverts
 its data. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and
 ``hresetn`` high, and both clocks at 10 ns (100 MHz). ``test_mode`` takes the
 resets past their synchronizers, and ``scan_en`` opens every clock gate. The
-shift mode is timed in every corner, with a setup slack of 7.40 ns at SS in
-S3E. The capture cycle (``test_mode`` high, ``scan_en`` low) is not a timed
+shift mode is timed in every corner, with a setup slack of 7.42 ns at SS in
+S6. The capture cycle (``test_mode`` high, ``scan_en`` low) is not a timed
 mode.
 
 7 Power
@@ -239,30 +292,35 @@ drop must then be analyzed again.
 
 The static drop limit is 3% of the supply on each rail for the block and the
 SoC grid together, because their drops add. The share that the block uses is
-listed in the following table, from the S3E analysis with the workload power at
-TT (0.7 V) and ideal supplies at the crossings.
+given in the following table from S6, with the workload power at TT (0.7 V) and
+ideal supplies at the 204 ``VDD`` and 165 ``VSS`` crossings above. S6 gives the
+drop of the worst rail only, and both rails must be taken to use that share.
 
-====  ===============  ========================================  =====================
-Rail  Block drop       Worst node                                Left for the SoC grid
-====  ===============  ========================================  =====================
-VDD   0.81% (5.68 mV)  ``u_ray.u_ray1`` SRAM, (162.7, 112.3) um  2.19% (15.3 mV)
-VSS   1.18% (8.26 mV)  ``u_ray.u_ray1`` SRAM, (162.7, 111.9) um  1.82% (12.7 mV)
-====  ===============  ========================================  =====================
+=============  ==============  =====================
+Rail           Block drop      Left for the SoC grid
+=============  ==============  =====================
+worst of both  1.18% (8.3 mV)  1.82% (12.7 mV)
+=============  ==============  =====================
 
 The requirements assume 5 mW for the 256x128 SRAM, 4 mW for each 256x64 and
-3 mW for each 128x64, 29 mW in all. The S3E analysis used the workload power
-of 71.9 mW, in which the typical views of the SRAMs give 5.8 to 7.8 mW each and
-51.7 mW in all, above the assumed values. Its feed list also leaves out the
-easternmost ``VDD`` strap (x = 182.79 um) and feeds ``VDD`` at 198 points, so
-the ``VDD`` drop errs high.
+3 mW for each 128x64, 29 mW in all. The S6 analysis used the workload power of
+71.1 mW, of which the typical views of the SRAMs give 51.7 mW, above the assumed
+values.
 
 8 Views
 =======
 
 ``make views`` writes the hand-off views of the ECO result under
 ``build/views`` and reads every view back once (section 8.5). Another routed
-database can be given as ``VIEWS_DB``. The views are listed in the following
-table, with the figures of the views of R3E.
+database can be given as ``VIEWS_DB``. The views of R6 were written from the
+routed database of R6 before its ECO, because the routed ECO had not completed:
+
+.. code-block:: text
+
+   make views VIEWS_DB=build/flow/results/asap7/dpe/base/6_final.odb
+
+That database is the best routed one, and it is not signed off (section 1). The
+views are listed in the following table, with the figures of the views of R6.
 
 =================  ======================  ========================  ===============================================
 View               File                    Corner or mode            Content
@@ -310,8 +368,8 @@ placed cell, including the physical ones.
 The ASAP7 platform has one set of extraction rules, which holds one process
 corner, so the three SPEF files are copies of one extraction. It is made as
 sign-off makes it, with the platform's rules file and the via resistances
-stored in the routed database. Apart from its date line it is identical to the
-SS, TT and FF files of S3E.
+stored in the routed database. For the views of R6 it holds 59,612 nets. It was
+not compared with the extraction of S6.
 
 8.3 Constraints
 ---------------
@@ -326,16 +384,17 @@ and they read no other file. The ``func`` files hold ``scan_en`` and
 10 ns. A file is valid at its own corner only, because its port delays carry
 the clock arrival of that corner (section 4.2).
 
-On the routed netlist in ``func``, every port's worst setup and hold slack under
-the standalone SDC agrees with that under the block's constraints within
+On the routed netlist of R6 in ``func``, every port's worst setup and hold slack
+under the standalone SDC agrees with that under the block's constraints within
 0.5 ps, except the setup slack of ``scan_out[15]``. Its worst path comes from
 the ``hclk`` chain and is timed against ``clk``, a crossing bounded by
 ``set_max_delay -ignore_clock_latency``. Under that bound the timer leaves the
 reference arrival out of an output delay, which a plain number cannot do. The
 standalone SDC therefore gives ``scan_out[15]`` more setup time, by the late
-arrival (392.4 ps at slow, 233.7 ps at fast). Under the block's constraints its
-setup slack is 512.9 ps at slow and 637.6 ps at fast. The header of every file
-notes this. The ``scan_in`` inputs under the same bounds agree.
+arrival (393.8 ps at slow, 235.4 ps at fast). Under the block's constraints its
+setup slack is 461.0 ps at slow and 597.8 ps at fast in the views of R6. The
+header of every file notes this. The ``scan_in`` inputs under the same bounds
+agree.
 
 Note that OpenSTA stops the clock at a clock gate whose ``GCLK`` arc has a
 ``when`` condition that case analysis decides. With ``scan_en`` high in
@@ -355,12 +414,13 @@ which is timed flat. The ``set_driving_cell`` lines are left out while the model
 is written, because ``write_timing_model`` would count the driving cell of an
 input into its arcs and the SoC adds the delay of its own driver at the port.
 The arcs therefore do not include the delay of an input driver. The area of the
-model (13,819.7 um2) is the sum of the cell areas, not the outline.
+models of R6 (13,491.3 um2) is the sum of the cell areas, not the outline.
 
 Each model was read on a wrapper around one ``dpe`` instance under the same
 SDC, drivers included, and the worst setup and hold slack at each port was
-compared with that of the routed netlist. The differences are listed in the
-following table by port group, as model minus flat in ps. They are given as
+compared with that of the routed netlist. The differences of the views of R6
+(``compare_slow.txt`` and ``compare_fast.txt``) are listed in the following
+table by port group, as model minus flat in ps. They are given as
 setup and hold times at the inputs and as clock-to-output at the outputs, so a
 negative setup, hold or maximum clock-to-output and a positive minimum
 clock-to-output are optimistic. The ports without a timed path in ``func``
@@ -369,37 +429,38 @@ clock-to-output are optimistic. The ports without a timed path in ``func``
 ============  ===================  =====  ================  ================
 Group         Check                Ports  Slow              Fast
 ============  ===================  =====  ================  ================
-Tap stream    setup                75     -28.3 to -18.0    -20.2 to -15.4
-Tap stream    hold                 75     -38.3 to -30.9    -20.9 to -11.8
-Tap stream    clock-to-output max  1      -26.9             -10.9
-Tap stream    clock-to-output min  1      -0.2              +2.7
-Point stream  clock-to-output max  57     -21.1 to -16.4    -9.0 to -1.3
-Point stream  clock-to-output min  57     +2.1 to +17.9     +7.5 to +16.7
-AHB           setup                55     -12.7 to -2.6     -7.7 to -2.7
-AHB           hold                 55     -16.5 to -8.6     -7.5 to -5.1
-AHB           clock-to-output max  34     -14.4 to -11.0    -9.0 to -3.9
-AHB           clock-to-output min  34     +1.1 to +56.2     +1.6 to +23.5
-Scan          setup                16     -299.0 to -58.7   -199.3 to -8.6
-Scan          hold                 16     -35.8 to -15.8    -14.1 to -8.6
-Scan          clock-to-output max  16     -16.7 to +71.2    -1.6 to +48.1
-Scan          clock-to-output min  16     +2.4 to +24.9     +2.6 to +20.1
-Reset         setup                2      -336.9 to -95.7   -215.4 to -58.2
+Tap stream    setup                75     -28.6 to -16.7    -21.0 to -16.5
+Tap stream    hold                 75     -38.7 to -29.4    -19.2 to -11.7
+Tap stream    clock-to-output max  1      -27.8             -11.9
+Tap stream    clock-to-output min  1      0.0               +2.9
+Point stream  clock-to-output max  57     -21.0 to -15.9    -8.6 to -1.0
+Point stream  clock-to-output min  57     +1.8 to +16.8     +8.3 to +16.1
+AHB           setup                55     -12.0 to -3.6     -7.4 to -3.5
+AHB           hold                 55     -19.7 to -9.3     -9.2 to -5.4
+AHB           clock-to-output max  34     -15.0 to -11.8    -9.7 to -4.3
+AHB           clock-to-output min  34     +0.2 to +57.3     +1.3 to +25.9
+Scan          setup                16     -325.2 to -52.3   -210.4 to -5.9
+Scan          hold                 16     -39.0 to -19.4    -15.4 to -9.7
+Scan          clock-to-output max  16     -16.3 to +72.0    -1.3 to +48.9
+Scan          clock-to-output min  16     +4.8 to +17.5     +4.3 to +16.8
+Reset         setup                2      -334.8 to -95.2   -214.8 to -58.4
 ============  ===================  =====  ================  ================
 
-The models are optimistic at the functional ports, by up to 38.3 ps at slow
-and 20.9 ps at fast in setup, hold and the maximum clock-to-output. There are
+The models are optimistic at the functional ports, by up to 38.7 ps at slow
+(hold at ``s_axis_tdata[23]``) and 21.0 ps at fast (setup at
+``s_axis_tdata[20]``) in setup, hold and the maximum clock-to-output. There are
 two causes. ``write_timing_model`` sets the derates of the SDC aside while it
 times, so the arcs are nominal, and the flat timing derates every cell and net
 by 5% late and early, on the clock tree as on the data path. It also writes only
 the late clock-to-output of each output, which then serves as the early one
 too. The early clock-to-output is thus too late by the spread of the paths to a
-port, up to 56.2 ps at slow (``hreadyout``). The scan and reset rows differ by
-more, because their flat paths are bounded by ``set_max_delay
--ignore_clock_latency``, which a model cannot hold.
+port, up to 57.3 ps at slow and 25.9 ps at fast (``hreadyout``). The scan and
+reset rows differ by more, because their flat paths are bounded by
+``set_max_delay -ignore_clock_latency``, which a model cannot hold.
 
 The SoC must add the differences of the table as margin when it times against
-the models, above all on hold, with at least 38.3 ps on the inputs and 56.2 ps
-on the outputs at slow and 20.9 ps and 23.5 ps at fast. Otherwise it must time
+the models, above all on hold, with at least 38.7 ps on the inputs and 57.3 ps
+on the outputs at slow and 21.0 ps and 25.9 ps at fast. Otherwise it must time
 the block flat with ``dpe.v``, the SPEF and the standalone SDC of each corner,
 as it must for the scan and reset paths and for ``shift`` in any case.
 
@@ -408,7 +469,7 @@ as it must for the scan and reset paths and for ``shift`` in any case.
 
 ``make views`` reads each view back once with the tool named in the following
 table and fails on the first view that does not pass. Every read passed for the
-views of R3E.
+views of R6.
 
 ===================  ========  ================================================
 View                 Tool      Check
@@ -432,7 +493,7 @@ Port timing          OpenSTA   the comparisons of sections 8.3 and 8.4. They
 
 The LEF pins are not compared with the pin shapes of the GDS, and the netlists
 are not compared with the GDS, which sign-off LVS checked on the same database
-in S3E. ``dpe_TT.spef`` is a copy and is not read. The ``shift`` files are read
+in S6. ``dpe_TT.spef`` is a copy and is not read. The ``shift`` files are read
 back, but their port slacks are not compared with those under the block's
 constraints.
 
@@ -444,8 +505,8 @@ The fakeram macros have typical views only, so these figures are estimates:
 - SRAM timing at SS and FF, for which the block's constraints derate the SRAM
   cells by 10% early and late. The Liberty models of the block leave this
   derate out with the others (section 8.4).
-- The workload power of 71.9 mW at TT, of which 51.7 mW comes from the SRAM
-  views. Glitch power is left out, because the activity comes from a simulation
-  without cell delays.
+- The workload power of 71.1 mW at TT in S6, of which 51.7 mW comes from the
+  SRAM views. Glitch power is left out, because the activity comes from a
+  simulation without cell delays.
 - The static drop of section 7, which rests on the same SRAM power and on the
   SoC M8 grid assumed there.

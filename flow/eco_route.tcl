@@ -112,6 +112,20 @@ if {[file exists $nets_file]} {
     close $channel
 }
 
+# The tree's non-default rule is taken off every net for the ECO route. With
+# it, the router held the kept wires of the clock nets to the rule's double
+# spacing and ended each round on spacing violations of clock nets, 23 of 26
+# nets in the first round and most of 49 in the second (run R6E). Sign-off
+# holds those nets to the LEF's spacing.
+set rule_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rule_nets
+    }
+}
+puts "eco_route: non-default rule taken off $rule_nets nets"
+
 # A net that keeps its wires also loses its guides, so that track assignment
 # and the router leave it alone.
 set margin  [expr {10 * [$block getDbUnitsPerMicron]}]

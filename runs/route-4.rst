@@ -236,8 +236,8 @@ Every hold cell of R6 is an HB4xp67. The insertion delay is unchanged: the
 SRAM clocks and the wire model changed the balance, not the depth of the
 tree, and a shorter tree would need a new trunk.
 
-7.3 ECO
--------
+7.3 ECO (R6E)
+-------------
 
 The ECO stage gives each port register more than 45 ps early two BUFx2 at its
 clock pin, then repairs setup by threshold voltage and size:
@@ -266,10 +266,28 @@ to 109 and then stayed there, with the same wire length in each pass:
    [INFO DRT-0199]   Number of violations = 109.
 
 The kept nets have no guides, so the router cannot move them. The round was
-stopped after the fifth pass, before it wrote its violation report. The
-same route with the round limit below listed the 109 violations on 26 nets:
-23 clock nets with the tree's non-default rule (``clk``, ``hclk``, the
-``clknet_0_*`` roots and gated clocks such as ``u_regs.config_clk``) and 3
-signal nets. The route step now
-ends a round after 8 passes, lists the signal nets of the router's violation
-report, and routes them again in the next round with their wires removed.
+stopped after the fifth pass, before it wrote its violation report.
+
+The route step then ended a round after 8 passes, listed the signal nets of
+the router's violation report, and routed them again in the next round with
+their wires removed. Round 1 repeated the 109 violations, on 26 nets: 23 clock
+nets (``clk``, ``hclk``, the ``clknet_0_*`` roots and gated clocks such as
+``u_regs.config_clk``) and 3 signal nets. Round 2 routed 47 nets with 14,408
+nets off the route and ended on 120 violations (41 on M1, 79 on M2) on 49
+nets, again mostly clock nets. Round 3 had 96 nets to route and was stopped
+in its first pass, since the rounds did not converge.
+
+.. code-block:: text
+
+   eco_route: 109 router violations on 26 nets, see .../6_eco_route_drc.rpt
+   eco_route: 47 nets to route in round 2
+   [INFO DRT-0199]   Number of violations = 555.
+   [INFO DRT-0199]   Number of violations = 133.
+   [INFO DRT-0199]   Number of violations = 120.
+   eco_route: 120 router violations on 49 nets, see .../6_eco_route_drc.rpt
+
+The clock nets are those that carry the tree's non-default rule (double
+spacing), and rerouting some of them moved the violations to others. The
+third form of the step takes the rule off every net for the ECO route, so that
+the kept clock wires are held to the LEF's spacing, as sign-off holds them. It
+ran on 12 threads. 

@@ -32,8 +32,14 @@ crossings and the electrical checks (every scan port now has its port buffer),
 and misses two items: setup at SS by 8.2 ps on 7 endpoints, and port skew, with
 two scan-end registers 58.5 ps before the mean clock arrival against 50 ps. The
 routed ECO of R6 (R6E) gives those two registers two clock buffers each and
-repairs setup by threshold voltage and size; its detailed route of the changed
-nets had not ended when this was written. `signoff/pending` lists both items.
+repairs setup by threshold voltage and size (+5.3 ps in the ECO's own timing),
+but the detailed route of its 21 changed nets did not converge in two forms of
+the step: each round ended on about 110 to 120 spacing violations on clock
+nets that carry the tree's non-default rule (record `runs/route-4.rst`,
+section 7.3). A third form, which takes that rule off for the ECO route, was
+running when this was written. `signoff/pending` lists both items. The
+hand-off views come from R6's routed database before the ECO
+(`runs/views-6.rst`).
 
 ## Release
 
@@ -54,7 +60,7 @@ flow at commit 46e34a9 from an empty build folder to GDS; S6 is `signoff run`
 with extracted parasitics on its routed database before the ECO (`--only` runs
 of the checks named, configuration of commit 77e32d6 pointed at that
 database). R3 and S3E are the earlier closing run and its full sign-off.
-The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
+The latency, reset and bench figures come from commit d766bb0, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -71,22 +77,25 @@ The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
 | Port buffers | a buffer at each switching port | every port, `scan_in[6]` included | S6 electrical, R6 | met |
 | IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S6 ir, R6 | met (estimate) |
 | Power | not bounded | 71.1 mW on the workload, 51.7 mW of it the SRAM estimates | S6 power, R6 | recorded |
-| Flop fanout | at most 32 sinks in the routed block | none over 32, after 113 clones from placed timing | S6 electrical, R6 | met |
-| Depth latency | at most 40 cycles | 38 cycles, every pixel | `scripts/latency.sh`, b69df7a | met |
-| Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `scripts/latency.sh`, b69df7a | met |
-| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S3E goals | met |
-| Frame clear | 512 x 424 within 1 ms | 0.868 ms | `scripts/latency.sh`, b69df7a | met |
-| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R4 placement | met |
-| Reset | no control output unknown after reset | none unknown | `make reset-x`, b69df7a | met |
+| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 113 clones from placed timing (`runs/fanout.txt`, `runs/clones.txt`) | `make fanout` and S6 electrical, R6 | met |
+| Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` (`runs/latency.txt`), d766bb0 | met |
+| Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `make latency`, d766bb0 | met |
+| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | `make bench`, d766bb0 | met |
+| Frame clear | 512 x 424 within 1 ms | 0.870 ms to the last point | `make latency`, d766bb0 | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on the routed database of R6 | met |
+| Reset | no control output unknown after reset | none unknown | `make reset-x`, d766bb0 | met |
+| Vt mix | SLVT at most 32% | 3.18% of 59,327 cells | `make vt-mix` on the routed database of R6 | met |
 | Size | about 50,000 placed cells | 54,054 placed before the tree, 59,392 routed | R6 placement, S6 | recorded |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S3E mutants | met |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S3E coverage | met |
-| Sign-off | SIGNOFF PASS | not run in full on R6 | | **open** |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6 (`runs/views-6.rst`) | met, from a database that is not signed off |
+| Sign-off | SIGNOFF PASS | not run in full on R6; S6 fails setup and port skew | S6, R6 | **open** |
 
 ## Open items
 
 - The two items in `signoff/pending`: setup at SS and the port skew of two
-  scan-end registers, both answered by the ECO of R6, which had not ended.
+  scan-end registers, both answered by the ECO of R6, whose detailed route did
+  not converge in two forms of the route step.
 - The lane candidate sums stay the worst setup paths at global route (-28.6 ps
   before repair). Their carry is an 18-cell ripple that ABC's area recovery
   makes from the flow's prefix tree, since its speed script drops the clock
@@ -102,8 +111,8 @@ The latency figures come from commit b69df7a, whose RTL is that of 04c73a9.
   found no difference in the valid outputs but did not finish, so this rests
   on reasoning, not on a proof.
 - The Liberty models of the views are optimistic at the ports against flat
-  timing of the routed netlist, by up to 38 ps at SS on the stream hold
-  (integration notes, section 8).
+  timing of the routed netlist, by up to 38.7 ps at SS (integration notes,
+  section 8).
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
