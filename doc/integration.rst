@@ -12,30 +12,25 @@ edges on M4 and M5, and the supply pins are M7 straps over the core. The ports,
 registers and word formats are given in the interface document (Hipped-DPE
 depth engine: interface).
 
-The block is not signed off at R6. Run R6 builds it from an empty build folder
-with the flow of commit 46e34a9 and routes it with no router violation. S6 is
-the sign-off of R6's routed database with extracted parasitics, run in subsets
-of its checks (``signoff run --only``). Every figure in this document names its
-source, which is R6, S6 or the views of R6. Two items of S6 stand open:
-
-- Setup at SS misses by 8.2 ps on 7 endpoints.
-- Two ``clk`` port registers lie 58.5 ps and 55.4 ps from the mean clock
-  arrival, against a limit of 50 ps (section 3.1).
-
-The routed ECO of R6, which answers both items, had not completed. The hand-off
-views (section 8) are therefore written from the best routed database, that of
-R6 before its ECO, and they carry both open items. The main figures of S6 are
-listed in the following table.
+The block passes every check of its sign-off at R6E but the record of its figures, which is being renewed. Run R6 builds it from an empty build folder with the flow of
+commit 46e34a9 and routes it with no router violation, and its routed ECO R6E
+(commit f72d5f7) adds two clock buffers at each of two scan-end registers and
+swaps or sizes four cells, with every other cell and wire in place. S6E is the
+full sign-off of R6E with extracted parasitics. Every figure in this document
+names its source: S6E, R6, or the views. The ECO changed 8 cells and the wires
+of 86 nets, so the figures of R6 in sections 3 to 8 hold for R6E except where
+a section gives both. The main figures of S6E are listed in the following
+table.
 
 =================================  ======================================
-Figure                             S6
+Figure                             S6E
 =================================  ======================================
-setup slack, ``func``, SS          -8.2 ps on 7 endpoints (open)
+setup slack, ``func``, SS / TT     +5.3 / +230.6 ps
 hold slack, FF / TT / SS           +7.7 / +17.8 / +24.7 ps
 setup slack, ``shift``, SS         +7.42 ns
 ``clk`` skew / worst slew at TT    129.2 ps / 55.1 ps
-port register skew, SS             58.5 ps, 2 of 262 over 50 ps (open)
-placed cells / cell area           59,392 / 8,675.8 um2
+port register skew, SS             44.0 ps, none of 262 over 50 ps
+placed cells / cell area           59,396 / 8,676.1 um2
 wire length                        313,731 um
 workload power                     71.1 mW, 51.7 mW of it SRAM estimates
 static drop                        1.18% (8.3 mV)
@@ -43,8 +38,8 @@ DRC / LVS                          pass / pass
 clock domain crossings             139
 =================================  ======================================
 
-The bench of commit d766bb0 passes on the RTL of commit 04c73a9, which is the
-RTL of R6. The routed netlist of R6 has not been simulated.
+The bench passes on the RTL and on the synthesized and routed netlists of
+R6E (S6E bench and gatesim).
 
 2 Pins
 ======
@@ -103,36 +98,36 @@ strap positions were checked against the same abstract.
 clock tree of its own, and to the SoC clock tree it is a sink with the insertion
 delay given below, which is also the reference of every port budget (section 4).
 The clocks are listed in the following table with the mean clock arrival at the
-registers in S6 and the spread of the port registers around it at SS in R6.
+registers and the spread of the port registers around it at SS in S6E.
 
 =========  ========  =======  ==========================  ============================
 Clock      func      shift    Mean arrival SS / TT / FF   Port registers from the mean
 =========  ========  =======  ==========================  ============================
-``clk``    1.0 ns    10 ns    364.2 / 269.4 / 217.8 ps    58.5 ps at SS, limit 50 ps
+``clk``    1.0 ns    10 ns    364.2 / 269.4 / 217.8 ps    44.0 ps at SS, limit 50 ps
 ``hclk``   2.5 ns    10 ns    91.0 / 67.7 / 55.0 ps       4.6 ps at SS, limit 125 ps
 =========  ========  =======  ==========================  ============================
 
 The ``clk`` tree has a skew of 129.2 ps, and its worst clock slew is 55.1 ps at
-TT (S6). The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+TT (S6E). The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
 
-The port registers of R6 are listed by port group in the following table, with
+The port registers are listed by port group in the following table, with
 the arrival of the worst register against the mean arrival of its clock at SS
-(``scripts/port_skew.tcl`` on the extracted routed database).
+(``scripts/port_skew.tcl`` on the sign-off SPEF), before and after the ECO.
 
-============  =========  ========  ==========
-Group         Registers  Worst     Over 50 ps
-============  =========  ========  ==========
-Tap stream    175        -37.5 ps  0
-Point stream  57         +19.0 ps  0
-AHB           83         -4.6 ps   0
-Scan          32         -58.5 ps  2
-============  =========  ========  ==========
+============  =========  ==============  ==============
+Group         Registers  Worst, R6       Worst, R6E
+============  =========  ==============  ==============
+Tap stream    175        -37.5 ps        -37.5 ps
+Point stream  57         +19.0 ps        +19.0 ps
+AHB           83         -4.6 ps         -4.6 ps
+Scan          32         -58.5 ps (2)    -44.0 ps
+============  =========  ==============  ==============
 
-The two registers over the limit are the scan ends
-``u_depth.u_atan.table_delta[8]`` (58.5 ps early) and
+In R6 the scan ends ``u_depth.u_atan.table_delta[8]`` (58.5 ps early) and
 ``u_depth.u_atan.out_phase[1]`` (55.4 ps early), on the early branch of the
-gated clock of the arctangent. S6 counts 2 of 262 port registers over the
-limit, and this item is open at R6.
+gated clock of the arctangent, were over the limit. The ECO gives each of them
+two BUFx2 at its clock pin, and the worst scan register of R6E is
+``u_depth.u_wiggle_corr.sram_addr[3]``, 44.0 ps early.
 
 3.2 Resets
 ----------

@@ -94,6 +94,9 @@ FLOW_SLOW_LIBS = $(shell $(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB
 # SS get a clock buffer in the ECO, 5 ps inside the limit of 50 ps
 ECO_SKEW_LIMIT ?= 45
 
+# Thread count of the ECO's detailed route, pinned to that of run R6E
+ECO_ROUTE_CORES ?= 12
+
 FLOW_TARGETS = synth floorplan place cts grt route final eco check-floorplan power-sources ir-drop
 
 .PHONY: $(FLOW_TARGETS) flow-always
@@ -196,7 +199,8 @@ $(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl 
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/port_skew.tcl > $(FLOW_WORK)/logs/asap7/dpe/eco/6_eco_port_skew.log
 	tail -n 6 $(FLOW_WORK)/logs/asap7/dpe/eco/6_eco_port_skew.log
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply
-	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(FLOW_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route
 	test -f $@
 
 $(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/6_1_fill.odb

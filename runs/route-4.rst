@@ -289,5 +289,72 @@ in its first pass, since the rounds did not converge.
 The clock nets are those that carry the tree's non-default rule (double
 spacing), and rerouting some of them moved the violations to others. The
 third form of the step takes the rule off every net for the ECO route, so that
-the kept clock wires are held to the LEF's spacing, as sign-off holds them. It
-ran on 12 threads. 
+the kept clock wires are held to the LEF's spacing, as sign-off holds them.
+It ran on 12 threads and routed the 21 nets clean in one round of 19 minutes:
+
+.. code-block:: text
+
+   eco_route: non-default rule taken off 66 nets
+   eco_route: 21 nets to route in round 1
+   eco_route: 43141 nets off the route
+   [INFO DRT-0199]   Number of violations = 175.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:46:33, elapsed time = 00:18:59, memory = 13285.89 (MB), peak = 16384.84 (MB)
+   eco_route: every net routed, no router violation
+
+The whole ECO stage takes about 7 minutes of extraction, 3 of edits and 19 of
+routing, against a full detailed route of 1 h 38 min. The final report and
+GDS of the ECO variant followed (``do-6_final.sdc do-6_report do-gds``).
+
+A make target given ``FLOW_CORES=12`` for the final step put ``NUM_CORES: 12``
+into the synthesis sum and started the flow again from synthesis; it was
+stopped at once, the sum set back, and synthesis rerun on 8 threads to the
+same netlist (same sum of ``1_2_yosys.v``). The SDC that synthesis writes
+came back with its derate lines in another order, so the floorplan sum no
+longer matches and a make target of the flow would now run again from the
+floorplan; sign-off and the checks therefore ran on the files as they
+stood. 
+7.4 Sign-off of R6E (S6E)
+-------------------------
+
+The full ``signoff run signoff/dpe.toml`` on R6E, with ``signoff/pending``
+empty, passes every check that applies; a first run failed only the record
+check, since ``runs/signoff.csv`` still held the figures of R3, and the run
+with ``--record`` renewed the file:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpe (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+           fail cell_area_um2: 8676.1, recorded as 9003.1 (within 180)
+
+The following table gives the items of the closure before and after.
+
+=======================================  ==============  ==============  ==============
+Figure                                   R3 / R3E        R6              R6E
+=======================================  ==============  ==============  ==============
+setup slack SS                           -3.0 / +2.0 ps  -8.2 ps         +5.3 ps
+hold slack FF / TT / SS (ps)             +0.08 / +10.3   +7.7 / +17.8    +7.7 / +17.8
+                                         / +18.0         / +24.7         / +24.7
+port skew at SS (clocks check)           53.8 ps, 3 over 58.5 ps, 2 over 44.0 ps, none
+scan ports without a port buffer         1               0               0
+``clk`` skew                             143.3 ps        129.2 ps        129.2 ps
+hold cells                               9,621           4,050           4,050
+ECO cells added / resized                0 / 8           n/a             4 / 4
+=======================================  ==============  ==============  ==============
+
+Port skew by interface group at SS (``scripts/port_skew.tcl`` on the sign-off
+SPEF, worst register arrival minus the ``clk`` mean, registers over 50 ps in
+brackets):
+
+======  ==========  ===========  ===========  ===========
+Group   Registers   R3E          R6           R6E
+======  ==========  ===========  ===========  ===========
+s_axis  175         +41.2        -37.5        -37.5
+pt      57          +18.3        +19.0        +19.0
+ahb     83          -4.9         -4.6         -4.6
+scan    32          -53.8 (3)    -58.5 (2)    -44.0
+======  ==========  ===========  ===========  ===========

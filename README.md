@@ -25,25 +25,18 @@ hand-off views.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 04c73a9. Run R6
-builds it from an empty build folder at commit 46e34a9 to GDS with no router
-violation. Its routed database passes DRC, LVS, IR drop, power, equivalence,
-crossings and the electrical checks (every scan port now has its port buffer),
-and misses two items: setup at SS by 8.2 ps on 7 endpoints, and port skew, with
-two scan-end registers 58.5 ps before the mean clock arrival against 50 ps. The
-routed ECO of R6 (R6E) gives those two registers two clock buffers each and
-repairs setup by threshold voltage and size (+5.3 ps in the ECO's own timing),
-but the detailed route of its 21 changed nets did not converge in two forms of
-the step: each round ended on about 110 to 120 spacing violations on clock
-nets that carry the tree's non-default rule (record `runs/route-4.rst`,
-section 7.3). A third form, which takes that rule off for the ECO route, was
-running when this was written. `signoff/pending` lists both items. The
-hand-off views come from R6's routed database before the ECO
-(`runs/views-6.rst`).
+The block is **not signed off** yet: the full `signoff run` on R6E passes every check but `record`, whose recorded figures (`runs/signoff.csv`) were those of R3, and the run with `--record` that renews them had not ended when this was written. The RTL is frozen at commit 04c73a9. Run R6 builds the block from
+an empty build folder at commit 46e34a9 to GDS with no router violation, and
+its routed ECO R6E (commit f72d5f7) gives the two scan-end registers that were
+clocked 58.5 and 55.4 ps early two clock buffers each and repairs setup by
+threshold voltage and size (4 cells), then routes the 21 changed nets on the
+routed database with every other wire kept, clean in one round of 19 minutes
+(record `runs/route-4.rst`, section 7). S6E is the full `signoff run
+signoff/dpe.toml` on R6E, with `signoff/pending` empty.
 
 ## Release
 
-Release 1.0 is not made: it needs `SIGNOFF PASS`.
+Release 1.0 is not made: it needs `SIGNOFF PASS` and the release run.
 
 ## RTL freeze
 
@@ -56,52 +49,63 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 ## Targets and measured results
 
 Each figure names the run that made it and the commit of that run. R6 is the
-flow at commit 46e34a9 from an empty build folder to GDS; S6 is `signoff run`
-with extracted parasitics on its routed database before the ECO (`--only` runs
-of the checks named, configuration of commit 77e32d6 pointed at that
-database). R3 and S3E are the earlier closing run and its full sign-off.
-The latency, reset and bench figures come from commit d766bb0, whose RTL is that of 04c73a9.
+flow at commit 46e34a9 from an empty build folder to GDS, R6E its routed ECO
+at commit f72d5f7, and S6E the full `signoff run` with extracted parasitics on
+R6E (configuration of commit f72d5f7). R3 is the earlier closing run, given
+where a target compares with it. The latency, reset and bench figures come
+from commit d766bb0, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | 11 bench runs pass on the RTL and on the synthesized and routed netlists | S3E bench and gatesim (R3E) | met on R3E; not yet run on R6 |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup -8.2 ps at SS on 7 endpoints, +231 ps at TT | S6 slack, R6, 46e34a9 | **open** |
-| Hold | SS and FF, 8 ps uncertainty | +7.7 ps at FF, +17.8 ps at TT, +24.7 ps at SS | S6 slack, R6, 46e34a9 | met |
-| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S6 crossings, R6 | met |
-| Modes | `func` and `shift` | both timed; shift setup slack 7.42 ns, hold as in func | S6 slack, R6 | met |
-| Clock tree | port registers within 50 ps of the mean arrival | 58.5 ps, 2 of 262 port registers over; skew 129.2 ps, insertion 364.2 ps at SS, slew 55.1 ps | S6 clocks, R6 | **open** |
-| Hold cells | fewer than half of R3's 9,621 | 4,050 HB4xp67 | R6 routed netlist | met |
-| Outline | 1.5:1 at 56%, frozen at RTL freeze | die 187.326 x 125.280 um (23,468.2 um2), 55.69% at the floorplan | R6, 46e34a9 | met |
-| Layers | signals on M1 to M7 | routed on M2 to M7 | S6 routing, R6 | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S6 drc, lvs, routing, R6 | met |
-| Port buffers | a buffer at each switching port | every port, `scan_in[6]` included | S6 electrical, R6 | met |
-| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S6 ir, R6 | met (estimate) |
-| Power | not bounded | 71.1 mW on the workload, 51.7 mW of it the SRAM estimates | S6 power, R6 | recorded |
-| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 113 clones from placed timing (`runs/fanout.txt`, `runs/clones.txt`) | `make fanout` and S6 electrical, R6 | met |
+| Function | bit-exact to the reference model | every bench run passes on the RTL and on the synthesized and routed netlists | S6E bench and gatesim, R6E | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +5.3 ps at SS, +230.6 ps at TT (R6 before the ECO: -8.2 ps at SS) | S6E slack, R6E | met |
+| Hold | SS and FF, 8 ps uncertainty | +7.7 ps at FF, +17.8 ps at TT, +24.7 ps at SS (R3: +0.08, +10.3, +18.0) | S6E slack, R6E | met |
+| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S6E crossings, R6E | met |
+| Modes | `func` and `shift` | both timed; shift setup slack 7.42 ns, hold as in func | S6E slack, R6E | met |
+| Clock tree | port registers within 50 ps of the mean arrival | 44.0 ps at SS, none of 262 over (R6 before the ECO: 58.5 ps, 2 over); skew 129.2 ps, insertion 364.2 ps at SS, worst clock slew 55.1 ps at TT | S6E clocks, R6E | met |
+| Hold cells | fewer than half of R3's 9,621 | 4,050 HB4xp67 (42%) | R6 routed netlist | met |
+| Outline | 1.5:1 at 56%, frozen at RTL freeze | die 187.326 x 125.280 um (23,468.2 um2), 55.69% at the floorplan | S6E goals, R6 | met |
+| Layers | signals on M1 to M7 | routed on M2 to M7 | S6E routing, R6E | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S6E drc, lvs, routing, R6E | met |
+| Port buffers | a buffer at each switching port | every port, `scan_in[6]` included | S6E electrical, R6E | met |
+| ECO scope | sizes and buffers only, cells in place | 4 clock buffers, 3 threshold-voltage swaps, 1 size; logic, placement, pins and outline frozen | S6E frozen, R6E | met |
+| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S6E ir, R6E | met (estimate) |
+| Power | not bounded | 71.1 mW on the workload, 51.7 mW of it the SRAM estimates | S6E power, R6E | recorded |
+| Vt mix | SLVT at most 32% | 3.19% of 59,331 cells | `make vt-mix` on R6E | met |
+| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 113 clones from placed timing (`runs/fanout.txt`, `runs/clones.txt`) | `make fanout` on R6E, S6E electrical | met |
 | Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` (`runs/latency.txt`), d766bb0 | met |
 | Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `make latency`, d766bb0 | met |
-| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | `make bench`, d766bb0 | met |
+| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S6E bench | met |
 | Frame clear | 512 x 424 within 1 ms | 0.870 ms to the last point | `make latency`, d766bb0 | met |
-| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on the routed database of R6 | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R6E | met |
 | Reset | no control output unknown after reset | none unknown | `make reset-x`, d766bb0 | met |
-| Vt mix | SLVT at most 32% | 3.18% of 59,327 cells | `make vt-mix` on the routed database of R6 | met |
-| Size | about 50,000 placed cells | 54,054 placed before the tree, 59,392 routed | R6 placement, S6 | recorded |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S3E mutants | met |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S3E coverage | met |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6 (`runs/views-6.rst`) | met, from a database that is not signed off |
-| Sign-off | SIGNOFF PASS | not run in full on R6; S6 fails setup and port skew | S6, R6 | **open** |
+| Floorplan | pin sides, keep-outs, macro orientation, chains, layers | all pass | `scripts/check_floorplan.tcl` on R6 placement | met |
+| Size | about 50,000 placed cells | 54,054 placed before the tree, 59,396 routed | R6 placement, S6E | recorded |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S6E mutants | met |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
+| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back from R6 before its ECO; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6 (`runs/views-6.rst`) | met, not from R6E |
+| Sign-off | SIGNOFF PASS | every check but `record` passes (recorded figures of R3) | `signoff run`, R6E | **open** |
 
-## Open items
+## Open items and known weaknesses
 
-- The two items in `signoff/pending`: setup at SS and the port skew of two
-  scan-end registers, both answered by the ECO of R6, whose detailed route did
-  not converge in two forms of the route step.
 - The lane candidate sums stay the worst setup paths at global route (-28.6 ps
-  before repair). Their carry is an 18-cell ripple that ABC's area recovery
-  makes from the flow's prefix tree, since its speed script drops the clock
-  period. A carry tree built from cells (run R7) took 17 ps of the loss but
-  7.9% more area and a starting utilization of 60.1%, and is not used
-  (record `runs/carry-trial.rst`; `DPE_CARRY_CELLS=1` repeats it).
+  before repair in R6). Their carry is an 18-cell ripple that ABC's area
+  recovery makes from the flow's prefix tree, since its speed script drops
+  the clock period. A carry tree built from cells (run R7) took 17 ps of the
+  loss but 7.9% more area and a starting utilization of 60.1%, and is not used
+  (record `runs/carry-trial.rst`; `DPE_CARRY_CELLS=1` repeats it). Setup at
+  sign-off rests on the routed ECO's 4 cell changes (+5.3 ps).
+- The insertion delay of the `clk` tree is 364 ps at SS, as in R3; the SRAM
+  clocks and the wire model changed its balance, not its depth.
+- The routed ECO takes the tree's non-default rule off every net for its
+  detailed route, because with it the router ended each round on spacing
+  violations of the kept clock wires. The 21 routed nets hold the LEF's
+  spacing, which sign-off checks; the double spacing of the clock roots is
+  kept only where their wires were not touched.
+- The make targets of the flow key each stage on the content of its inputs,
+  but the SDC that synthesis writes can list its derates in another order, so
+  a rerun of synthesis can start the floorplan and placement again.
 - Mutant 15 (the reset value of one bit of the divider's valid pipe) survives.
   The bit drives only the divider's clock-gate enable, so it adds a clock edge
   or two after reset while the divider holds no pixel. The specification
