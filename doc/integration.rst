@@ -307,15 +307,18 @@ values.
 
 ``make views`` writes the hand-off views of the ECO result under
 ``build/views`` and reads every view back once (section 8.5). Another routed
-database can be given as ``VIEWS_DB``. The views of R6 were written from the
-routed database of R6 before its ECO, because the routed ECO had not completed:
+database can be given as ``VIEWS_DB``. The views were first written from the
+routed database of R6 before its ECO, and then from R6E with ``make views``:
 
 .. code-block:: text
 
    make views VIEWS_DB=build/flow/results/asap7/dpe/base/6_final.odb
+   make views
 
-That database is the best routed one, and it is not signed off (section 1). The
-views are listed in the following table, with the figures of the views of R6.
+Every view of R6E reads back as those of R6 did, and its model-versus-flat
+figures (section 8.6) differ from those of R6 by at most 0.7 ps. The figures of
+this section are those of the views of R6. The views are listed in the
+following table.
 
 =================  ======================  ========================  ===============================================
 View               File                    Corner or mode            Content

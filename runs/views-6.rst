@@ -172,3 +172,17 @@ read-back                                  every view       every view
   ``scan_in``, with the clock of each flop traced back to its clock pin. There
   are 7,876 scan flops. Chains 0 to 6 and 8 to 13 hold 518 ``clk`` flops,
   chains 7 and 14 hold 519, and chain 15 holds 104 ``hclk`` flops.
+
+Views of R6E
+============
+
+``make views`` on the ECO result R6E (commit f72d5f7) wrote the same views.
+Each of the 12 read-back and comparison steps ended with PASS, and the
+model-versus-flat tables differ from those of R6 by at most 0.7 ps:
+
+.. code-block:: text
+
+   ahb      setup                    55     -12.0      -3.5      12.0     (R6: -3.6)
+   ahb      clock-to-output_max      34     -15.1     -11.8      15.1     (R6: -15.0)
+   scan     setup                    16    -325.2     -52.4     325.2     (R6: -52.3)
+       scan_out[15] setup: +234.7 at fast                            (R6: +235.4)

@@ -84,7 +84,7 @@ from commit d766bb0, whose RTL is that of 04c73a9.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S6E mutants | met |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back from R6 before its ECO; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6 (`runs/views-6.rst`) | met, not from R6E |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written from R6E and read back; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6E (`runs/views-6.rst`) | met |
 | Sign-off | SIGNOFF PASS | every check but `record` passes (recorded figures of R3) | `signoff run`, R6E | **open** |
 
 ## Open items and known weaknesses
