@@ -12,7 +12,7 @@ edges on M4 and M5, and the supply pins are M7 straps over the core. The ports,
 registers and word formats are given in the interface document (Hipped-DPE
 depth engine: interface).
 
-The block passes every check of its sign-off at R6E but the record of its figures, which is being renewed. Run R6 builds it from an empty build folder with the flow of
+The block is signed off at R6E: its full sign-off S6E ends in SIGNOFF PASS. Run R6 builds it from an empty build folder with the flow of
 commit 46e34a9 and routes it with no router violation, and its routed ECO R6E
 (commit f72d5f7) adds two clock buffers at each of two scan-end registers and
 swaps or sizes four cells, with every other cell and wire in place. S6E is the

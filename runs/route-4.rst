@@ -330,6 +330,7 @@ with ``--record`` renewed the file:
 
    SIGNOFF FAIL dpe (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
            fail cell_area_um2: 8676.1, recorded as 9003.1 (within 180)
+   SIGNOFF PASS dpe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The following table gives the items of the closure before and after.
 

@@ -25,18 +25,23 @@ hand-off views.
 
 ## Status
 
-The block is **not signed off** yet: the full `signoff run` on R6E passes every check but `record`, whose recorded figures (`runs/signoff.csv`) were those of R3, and the run with `--record` that renews them had not ended when this was written. The RTL is frozen at commit 04c73a9. Run R6 builds the block from
+The block is **signed off**: `signoff run signoff/dpe.toml --record` on run R6E ends in `SIGNOFF PASS` (29 checks pass; antenna, rebuilt view, levels and faults do not apply, and the record check does not judge a `--record` run). The RTL is frozen at commit 04c73a9. Run R6 builds the block from
 an empty build folder at commit 46e34a9 to GDS with no router violation, and
 its routed ECO R6E (commit f72d5f7) gives the two scan-end registers that were
 clocked 58.5 and 55.4 ps early two clock buffers each and repairs setup by
 threshold voltage and size (4 cells), then routes the 21 changed nets on the
 routed database with every other wire kept, clean in one round of 19 minutes
 (record `runs/route-4.rst`, section 7). S6E is the full `signoff run
-signoff/dpe.toml` on R6E, with `signoff/pending` empty.
+signoff/dpe.toml` on R6E, with `signoff/pending` empty. The project's own
+checks pass on R6E: scan shift through all 16 chains, the four-state reset,
+latency, fanout with the clone list, Vt mix, and the floorplan and scan check
+of R6's placement. R6 ran the stages of `make signoff` one at a time from an
+empty build folder; `make signoff` as a single command from a clean checkout
+was not run, and its ECO route now runs on the 12 threads that R6E used.
 
 ## Release
 
-Release 1.0 is not made: it needs `SIGNOFF PASS` and the release run.
+The release run (`signoff run signoff/dpe.toml --release`) has not been made, so release 1.0 is not yet marked or tagged.
 
 ## RTL freeze
 
@@ -51,7 +56,7 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 Each figure names the run that made it and the commit of that run. R6 is the
 flow at commit 46e34a9 from an empty build folder to GDS, R6E its routed ECO
 at commit f72d5f7, and S6E the full `signoff run` with extracted parasitics on
-R6E (configuration of commit f72d5f7). R3 is the earlier closing run, given
+R6E (configuration of commit 0612ab9). R3 is the earlier closing run, given
 where a target compares with it. The latency, reset and bench figures come
 from commit d766bb0, whose RTL is that of 04c73a9.
 
@@ -85,7 +90,7 @@ from commit d766bb0, whose RTL is that of 04c73a9.
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
 | Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written from R6E and read back; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6E (`runs/views-6.rst`) | met |
-| Sign-off | SIGNOFF PASS | every check but `record` passes (recorded figures of R3) | `signoff run`, R6E | **open** |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks pass | `signoff run`, R6E | met |
 
 ## Open items and known weaknesses
 
