@@ -41,7 +41,7 @@ was not run, and its ECO route now runs on the 12 threads that R6E used.
 
 ## Release
 
-The release run (`signoff run signoff/dpe.toml --release`) has not been made, so release 1.0 is not yet marked or tagged.
+Release 1.0 is run R6E at the commit tagged `v1.0`. `signoff run signoff/dpe.toml --release` on it printed: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
 
 ## RTL freeze
 
