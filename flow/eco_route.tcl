@@ -80,36 +80,39 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set block [ord::get_db_block]
 
-if {[file exists $pins_file]} {
-    set channel [open $pins_file]
-    foreach pin [split [string trim [read $channel]] \n] {
-        set slash [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco_route: no instance for pin $pin"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "eco_route: [$net getName] rerouted for pin $pin"
-        }
+# Lines of a list file of an earlier round, none if the file is absent
+proc list_lines {file} {
+    if {![file exists $file]} {
+        return {}
     }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
     close $channel
+    return $lines
 }
 
-if {[file exists $nets_file]} {
-    set channel [open $nets_file]
-    foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco_route: no net $name"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "eco_route: [$net getName] rerouted for a violation"
-        }
+# Destroys the wires of a net, so that this round routes it again
+proc reroute_net {net reason} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco_route: [$net getName] rerouted $reason"
     }
-    close $channel
+}
+
+foreach pin [list_lines $pins_file] {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco_route: no instance for pin $pin"
+    }
+    reroute_net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] "for pin $pin"
+}
+foreach name [lsort -unique [list_lines $nets_file]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_route: no net $name"
+    }
+    reroute_net $net "for a violation"
 }
 
 # The tree's non-default rule is taken off every net for the ECO route. With
