@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew picture signoff views clean-build
+        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew picture picture-units signoff views views-slow views-fast clean-build
 
 all: bench
 
@@ -111,6 +111,11 @@ picture:
 	DB=$(PICTURE_DB) IMAGE=build/checks/layout_full.png xvfb-run -a $(OPENROAD) scripts/picture.tcl
 	convert build/checks/layout_full.png -resize 900x build/checks/layout.png
 
+# Layout picture with the cells coloured by top-level unit; needs convert
+picture-units:
+	@$(call own_check,picture_units,DB=$(PICTURE_DB) IMAGE=build/checks/layout_units.png \
+	  $(OPENROAD) -threads 4 scripts/picture_units.tcl)
+
 #-------------------------------------------------------------------------------
 # Flow
 #-------------------------------------------------------------------------------
@@ -141,20 +146,32 @@ define views_corner
 	    OUT=$(VIEWS)/dpe_$${mode}_$(1).sdc SLACKS=$(VIEWS_WORK)/project_$${mode}_$(1).tsv \
 	    $(VIEWS_OPENROAD) scripts/views_sdc.tcl); \
 	done
+	$(call views_step,flat_$(1),DB=$(VIEWS_DB) LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
+	  SPEF=$(VIEWS)/dpe_$(3).spef SDC=$(VIEWS)/dpe_func_$(1).sdc SLACKS=$(VIEWS_WORK)/flat_$(1).tsv \
+	  $(VIEWS_OPENROAD) scripts/views_flat.tcl)
 	$(call views_step,timing_$(1),DB=$(VIEWS_DB) LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
-	  SPEF=$(VIEWS)/dpe_$(3).spef SDC=$(VIEWS)/dpe_func_$(1).sdc CORNER=$(1) LIB=$(VIEWS)/dpe_$(1).lib \
-	  MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc SLACKS=$(VIEWS_WORK)/flat_$(1).tsv $(VIEWS_OPENROAD) scripts/views_timing.tcl)
+	  SPEF=$(VIEWS)/dpe_$(3).spef SDC=$(VIEWS)/dpe_func_$(1).sdc CORNER=$(1) \
+	  WRAPPER=$(VIEWS_WORK)/dpe_wrapper.v WORK=$(VIEWS_WORK)/$(1) \
+	  LATE=$(VIEWS)/dpe_$(1)_late.lib EARLY=$(VIEWS)/dpe_$(1)_early.lib \
+	  $(VIEWS_OPENROAD) scripts/views_timing.tcl)
 	$(call views_step,compare_$(1),WRAPPER=$(VIEWS_WORK)/dpe_wrapper.v LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
-	  MODEL=$(VIEWS)/dpe_$(1).lib SDC=$(VIEWS)/dpe_func_$(1).sdc FLAT=$(VIEWS_WORK)/flat_$(1).tsv \
-	  PROJECT=$(VIEWS_WORK)/project_func_$(1).tsv SLACKS=$(VIEWS_WORK)/model_$(1).tsv OUT=$(VIEWS)/compare_$(1).txt \
-	  $(VIEWS_STA) scripts/views_compare.tcl)
+	  LATE=$(VIEWS)/dpe_$(1)_late.lib EARLY=$(VIEWS)/dpe_$(1)_early.lib SDC=$(VIEWS)/dpe_func_$(1).sdc \
+	  FLAT=$(VIEWS_WORK)/flat_$(1).tsv PROJECT=$(VIEWS_WORK)/project_func_$(1).tsv \
+	  SLACKS=$(VIEWS_WORK)/model_$(1).tsv OUT=$(VIEWS)/compare_$(1).txt $(VIEWS_STA) scripts/views_compare.tcl)
 	for mode in func shift; do \
 	  $(call views_step,sdc_check_$${mode}_$(1),SDC=$(VIEWS)/dpe_$${mode}_$(1).sdc LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
 	    NETLIST=$(VIEWS)/dpe.v TOP=dpe $(VIEWS_STA) scripts/views_sdc_check.tcl); \
 	  $(call views_step,model_check_$${mode}_$(1),SDC=$(VIEWS)/dpe_$${mode}_$(1).sdc LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" \
-	    MODEL=$(VIEWS)/dpe_$(1).lib NETLIST=$(VIEWS_WORK)/dpe_wrapper.v TOP=dpe_wrapper $(VIEWS_STA) scripts/views_sdc_check.tcl); \
+	    LATE=$(VIEWS)/dpe_$(1)_late.lib EARLY=$(VIEWS)/dpe_$(1)_early.lib NETLIST=$(VIEWS_WORK)/dpe_wrapper.v TOP=dpe_wrapper $(VIEWS_STA) scripts/views_sdc_check.tcl); \
 	done
 endef
+
+# The two corners run side by side, each in sessions of its own.
+views-slow:
+	$(call views_corner,slow,SLOW_LIB_FILES,SS)
+
+views-fast:
+	$(call views_corner,fast,FAST_LIB_FILES,FF)
 
 views: $(VIEWS_DB)
 	rm -rf $(VIEWS)
@@ -166,12 +183,12 @@ views: $(VIEWS_DB)
 	  $(VIEWS_OPENROAD) scripts/views_spef.tcl)
 	cp $(VIEWS)/dpe_SS.spef $(VIEWS)/dpe_TT.spef
 	cp $(VIEWS)/dpe_SS.spef $(VIEWS)/dpe_FF.spef
-	$(call views_corner,slow,SLOW_LIB_FILES,SS)
-	$(call views_corner,fast,FAST_LIB_FILES,FF)
+	$(MAKE) --no-print-directory -j 2 views-slow views-fast
 	$(call views_step,lef_check,TECH_LEF=$(call views_print,TECH_LEF) LEF=$(VIEWS)/dpe.lef NETLIST=$(VIEWS)/dpe.v \
 	  OBS_LAYERS='$(VIEWS_OBS)' PG_LAYER=M7 $(VIEWS_OPENROAD) scripts/views_lef_check.tcl)
 	$(call views_step,gds_check,$(PYTHON) scripts/views_gds.py $(VIEWS)/dpe.gds $(VIEWS)/dpe.lef \
-	  $(call views_print,PLATFORM_DIR)/KLayout/asap7.lyp "M8 M9 V7 V8 V9")
+	  $(call views_print,PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(call views_print,PLATFORM_DIR)/KLayout/asap7.lyt "M8 M9 V7 V8 V9")
 	@tail -q -n 1 $(VIEWS_WORK)/*check*.log $(VIEWS_WORK)/compare_*.log
 
 # Every level from a clean checkout: flow to GDS, the timing ECO on the routed

@@ -307,45 +307,35 @@ values.
 
 ``make views`` writes the hand-off views of the ECO result under
 ``build/views`` and reads every view back once (section 8.5). Another routed
-database can be given as ``VIEWS_DB``. The views were first written from the
-routed database of R6 before its ECO, and then from R6E with ``make views``:
+database can be given as ``VIEWS_DB``. The figures of this section are those of
+the views of R8. The views are listed in the following table.
 
-.. code-block:: text
-
-   make views VIEWS_DB=build/flow/results/asap7/dpe/base/6_final.odb
-   make views
-
-Every view of R6E reads back as those of R6 did, and its model-versus-flat
-figures (section 8.6) differ from those of R6 by at most 0.7 ps. The figures of
-this section are those of the views of R6. The views are listed in the
-following table.
-
-=================  ======================  ========================  ===============================================
-View               File                    Corner or mode            Content
-=================  ======================  ========================  ===============================================
-Layout             ``dpe.gds``                                       routed block. The SRAM macros are empty cells,
-                                                                     because their kit views are abstracts.
-Abstract           ``dpe.lef``                                       outline of 187.326 x 125.280 um, signal pins on
-                                                                     M4 and M5, ``VDD`` and ``VSS`` pins on the M7
-                                                                     straps, obstructions on M1 to M7
-Netlist            ``dpe.v``                                         routed flat Verilog without supplies and
-                                                                     without fill, decap and tap cells
-Netlist, supplies  ``dpe_pg.v``                                      routed flat Verilog with ``VDD``, ``VSS`` and
-                                                                     every cell
-Parasitics         ``dpe_SS.spef``,        SS, TT and FF             one extraction with the platform's rules
+=================  ========================  ========================  ===============================================
+View               File                      Corner or mode            Content
+=================  ========================  ========================  ===============================================
+Layout             ``dpe.gds``                                         routed block. The SRAM macros are empty cells,
+                                                                       because their kit views are abstracts.
+Abstract           ``dpe.lef``                                         outline of 187.326 x 125.280 um, signal pins on
+                                                                       M4 and M5, ``VDD`` and ``VSS`` pins on the M7
+                                                                       straps, obstructions on M1 to M7
+Netlist            ``dpe.v``                                           routed flat Verilog without supplies and
+                                                                       without fill, decap and tap cells
+Netlist, supplies  ``dpe_pg.v``                                        routed flat Verilog with ``VDD``, ``VSS`` and
+                                                                       every cell
+Parasitics         ``dpe_SS.spef``,          SS, TT and FF             one extraction with the platform's rules
                    ``dpe_TT.spef``,
                    ``dpe_FF.spef``
-Timing, slow       ``dpe_slow.lib``        ``func``, SS, 0.63 V,     Liberty model of the block
-                                           100 C
-Timing, fast       ``dpe_fast.lib``        ``func``, FF, 0.77 V,     Liberty model of the block
-                                           0 C
-Constraints, slow  ``dpe_func_slow.sdc``,  ``func`` and ``shift``,   standalone SDC with resolved budgets
-                   ``dpe_shift_slow.sdc``  SS
-Constraints, fast  ``dpe_func_fast.sdc``,  ``func`` and ``shift``,   standalone SDC with resolved budgets
-                   ``dpe_shift_fast.sdc``  FF
-Comparison         ``compare_slow.txt``,                             model against flat timing at the ports
+Timing, slow       ``dpe_slow_late.lib``,    ``func``, SS, 0.63 V,     Liberty models of the block for the late
+                   ``dpe_slow_early.lib``    100 C                     (setup) and the early (hold) analysis
+Timing, fast       ``dpe_fast_late.lib``,    ``func``, FF, 0.77 V,     Liberty models of the block for the late
+                   ``dpe_fast_early.lib``    0 C                       and the early analysis
+Constraints, slow  ``dpe_func_slow.sdc``,    ``func`` and ``shift``,   standalone SDC with resolved budgets
+                   ``dpe_shift_slow.sdc``    SS
+Constraints, fast  ``dpe_func_fast.sdc``,    ``func`` and ``shift``,   standalone SDC with resolved budgets
+                   ``dpe_shift_fast.sdc``    FF
+Comparison         ``compare_slow.txt``,                               models against flat timing at the ports
                    ``compare_fast.txt``
-=================  ======================  ========================  ===============================================
+=================  ========================  ========================  ===============================================
 
 8.1 Layout, abstract and netlists
 ---------------------------------
@@ -360,14 +350,33 @@ pins on the 34 and 33 M7 straps of section 2.
 view, and is the netlist for timing. ``dpe_pg.v`` has the supply ports and every
 placed cell, including the physical ones.
 
+The GDS is the flow's merge of the routed DEF with the cell layouts. Its layers
+are those of the platform's KLayout layer properties, and two more, both of
+which the DEF reader of KLayout writes under the platform's technology file:
+
+=======  ====================================================================
+Layer    Content
+=======  ====================================================================
+235/0    the die outline, one box (``DIEAREA`` in the technology file's layer
+         map)
+31/0     the eight soft placement blockages of the floorplan beside the SRAM
+         macros, one box each. The technology file produces placement
+         blockages on ``PLACEMENT_BLK``, which its layer map gives no number,
+         so KLayout assigns the first free one.
+=======  ====================================================================
+
+Neither layer has a mask meaning, and both lie in the top cell only. The eight
+boxes on 31/0 equal the eight blockages of the routed database (checked on the
+views of R8).
+
 8.2 Parasitics
 --------------
 
 The ASAP7 platform has one set of extraction rules, which holds one process
 corner, so the three SPEF files are copies of one extraction. It is made as
 sign-off makes it, with the platform's rules file and the via resistances
-stored in the routed database. For the views of R6 it holds 59,612 nets. It was
-not compared with the extraction of S6.
+stored in the routed database. It was not compared with the extraction of
+sign-off.
 
 8.3 Constraints
 ---------------
@@ -382,16 +391,15 @@ and they read no other file. The ``func`` files hold ``scan_en`` and
 10 ns. A file is valid at its own corner only, because its port delays carry
 the clock arrival of that corner (section 4.2).
 
-On the routed netlist of R6 in ``func``, every port's worst setup and hold slack
+On the routed netlist in ``func``, every port's worst setup and hold slack
 under the standalone SDC agrees with that under the block's constraints within
 0.5 ps, except the setup slack of ``scan_out[15]``. Its worst path comes from
 the ``hclk`` chain and is timed against ``clk``, a crossing bounded by
 ``set_max_delay -ignore_clock_latency``. Under that bound the timer leaves the
 reference arrival out of an output delay, which a plain number cannot do. The
 standalone SDC therefore gives ``scan_out[15]`` more setup time, by the late
-arrival (393.8 ps at slow, 235.4 ps at fast). Under the block's constraints its
-setup slack is 461.0 ps at slow and 597.8 ps at fast in the views of R6. The
-header of every file notes this. The ``scan_in`` inputs under the same bounds
+arrival (393.8 ps at slow, 234.7 ps at fast in the views of R6E). The header of
+every file notes this. The ``scan_in`` inputs under the same bounds
 agree.
 
 Note that OpenSTA stops the clock at a clock gate whose ``GCLK`` arc has a
@@ -404,70 +412,116 @@ copies too.
 8.4 Timing models
 -----------------
 
-Each Liberty model is written by ``write_timing_model`` in a session of its own
-corner, because with both corners loaded the fast model gets the slow
-clock-to-output. The model is written in ``func`` with the SPEF of its corner
-and the standalone ``func`` SDC. No model is written for TT or for ``shift``,
-which is timed flat. The ``set_driving_cell`` lines are left out while the model
-is written, because ``write_timing_model`` would count the driving cell of an
-input into its arcs and the SoC adds the delay of its own driver at the port.
-The arcs therefore do not include the delay of an input driver. The area of the
-models of R6 (13,491.3 um2) is the sum of the cell areas, not the outline.
+The block is modelled in ``func`` by two Liberty libraries at each corner, one
+for the late analysis (setup, maximum clock-to-output) and one for the early
+analysis (hold, minimum clock-to-output). One table cannot serve both, because
+the early and the late clock-to-output of a port differ by the spread of its
+paths and by the derates, by 31 to 110 ps at slow and 18 to 57 ps at fast. The setup and hold checks
+are the same in both libraries. The late library must be read for maximum
+delays and the early one for minimum delays, and the derates of the SoC must
+not reach the model, as in this OpenSTA example:
 
-Each model was read on a wrapper around one ``dpe`` instance under the same
-SDC, drivers included, and the worst setup and hold slack at each port was
-compared with that of the routed netlist. The differences of the views of R6
-(``compare_slow.txt`` and ``compare_fast.txt``) are listed in the following
-table by port group, as model minus flat in ps. They are given as
-setup and hold times at the inputs and as clock-to-output at the outputs, so a
-negative setup, hold or maximum clock-to-output and a positive minimum
-clock-to-output are optimistic. The ports without a timed path in ``func``
-(``htrans[0]``, ``pt_data[63:56]``, ``scan_en`` and ``test_mode``) are left out.
+.. code-block:: tcl
 
-============  ===================  =====  ================  ================
-Group         Check                Ports  Slow              Fast
-============  ===================  =====  ================  ================
-Tap stream    setup                75     -28.6 to -16.7    -21.0 to -16.5
-Tap stream    hold                 75     -38.7 to -29.4    -19.2 to -11.7
-Tap stream    clock-to-output max  1      -27.8             -11.9
-Tap stream    clock-to-output min  1      0.0               +2.9
-Point stream  clock-to-output max  57     -21.0 to -15.9    -8.6 to -1.0
-Point stream  clock-to-output min  57     +1.8 to +16.8     +8.3 to +16.1
-AHB           setup                55     -12.0 to -3.6     -7.4 to -3.5
-AHB           hold                 55     -19.7 to -9.3     -9.2 to -5.4
-AHB           clock-to-output max  34     -15.0 to -11.8    -9.7 to -4.3
-AHB           clock-to-output min  34     +0.2 to +57.3     +1.3 to +25.9
-Scan          setup                16     -325.2 to -52.3   -210.4 to -5.9
-Scan          hold                 16     -39.0 to -19.4    -15.4 to -9.7
-Scan          clock-to-output max  16     -16.3 to +72.0    -1.3 to +48.9
-Scan          clock-to-output min  16     +4.8 to +17.5     +4.3 to +16.8
-Reset         setup                2      -334.8 to -95.2   -214.8 to -58.4
-============  ===================  =====  ================  ================
+   read_liberty -max dpe_slow_late.lib
+   read_liberty -min dpe_slow_early.lib
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_dpe]
+   set_timing_derate -late  1.0 -cell_delay [get_cells u_dpe]
 
-The models are optimistic at the functional ports, by up to 38.7 ps at slow
-(hold at ``s_axis_tdata[23]``) and 21.0 ps at fast (setup at
-``s_axis_tdata[20]``) in setup, hold and the maximum clock-to-output. There are
-two causes. ``write_timing_model`` sets the derates of the SDC aside while it
-times, so the arcs are nominal, and the flat timing derates every cell and net
-by 5% late and early, on the clock tree as on the data path. It also writes only
-the late clock-to-output of each output, which then serves as the early one
-too. The early clock-to-output is thus too late by the spread of the paths to a
-port, up to 57.3 ps at slow and 25.9 ps at fast (``hreadyout``). The scan and
-reset rows differ by more, because their flat paths are bounded by
-``set_max_delay -ignore_clock_latency``, which a model cannot hold.
+Each arc is taken from flat timing of the routed netlist with the SPEF of its
+corner, in a session of that corner alone (``scripts/views_timing.tcl``), with
+the derates of the block: 5% early and late on cells and nets, and 10% on the
+SRAM cells. Setup comes from the late analysis, hold and the minimum
+clock-to-output from the early analysis, and the maximum clock-to-output from
+the late analysis. The derates are thus inside the arcs. A derate that the SoC
+leaves on the model only adds pessimism, because it lengthens the late and
+shortens the early clock-to-output and does not touch the checks.
 
-The SoC must add the differences of the table as margin when it times against
-the models, above all on hold, with at least 38.7 ps on the inputs and 57.3 ps
-on the outputs at slow and 21.0 ps and 25.9 ps at fast. Otherwise it must time
-the block flat with ``dpe.v``, the SPEF and the standalone SDC of each corner,
-as it must for the scan and reset paths and for ``shift`` in any case.
+The port nets of the block are resistive, up to 16.5 fF with the wire from a
+pin on the die edge to the clock root, so a driver is slower into them than
+into the lumped pin capacitance with which a top-level timer models the pin.
+With the block's ``BUFx2_ASAP7_75t_R`` at ``clk``, the timer finds 57.6 ps into
+the lumped pin and 68.7 ps to the far end of the port net at slow. Every arc is
+therefore timed from the input of a driving cell at each port, and the delay of
+that cell into the lumped pin is taken off. Five driving cells from
+``BUFx24_ASAP7_75t_R`` to ``HB1xp67_ASAP7_75t_R`` and output loads from 2.5 to
+100 fF make the sweep, and the driver delays into the lumped pins are measured
+on a model of the pins alone (``scripts/views_drivers.tcl``). The tables are
+indexed by the slew that each driving cell gives at the lumped pin, at the
+clock pin and at the data pin, and by the load. Where two cells give slews
+within 1 ps of each other at a small pin, the two points are merged into the
+more pessimistic one. Every arc is 1 ps more pessimistic than the flat timing
+at its sweep point, to cover interpolation between the points.
+
+The models leave to the SoC the clock uncertainty, which it adds to the model
+arcs as to any other path, and the ports in the following table, for which they
+hold no arc.
+
+=========================  ==================================================  ============================================================
+Ports                      Reason                                              How the SoC times them
+=========================  ==================================================  ============================================================
+``scan_en``,               held at 0 in ``func``, so timed in ``shift``        flat, with ``dpe.v``, the SPEF and ``dpe_shift_*.sdc`` of the
+``test_mode``              only                                                corner, or to the ``shift`` budgets of section 4.1 at the pins
+``scan_in``, ``scan_out``  chains run in both domains and cross under          as ``scan_en``
+                           ``set_max_delay -ignore_clock_latency``
+``rst_n``, ``hresetn``     asserted asynchronously and bounded by              ``set_max_delay -ignore_clock_latency`` from the reset source
+                           ``set_max_delay -ignore_clock_latency``, which a    to the pin, within the slack that the block leaves of one
+                           model cannot carry                                  period of the reset's own clock (table below)
+=========================  ==================================================  ============================================================
+
+The reset bounds leave the following time outside the block, from the flat
+timing of the views with the driving cell of the block's constraints.
+
+===========  ==========  =============  =============
+Reset        Bound       Slow           Fast
+===========  ==========  =============  =============
+``rst_n``    1.0 ns      945.3 ps       972.3 ps
+``hresetn``  2.5 ns      2,442.5 ps     2,471.5 ps
+===========  ==========  =============  =============
+
+``make views`` reads each pair of models on a wrapper around one ``dpe``
+instance, in the way shown above, under the standalone ``func`` SDC of its
+corner (section 8.3), drivers and loads included, and compares the worst setup
+and hold slack at each port with that of the routed netlist under the same SDC
+(``scripts/views_compare.tcl``). It fails where a functional arc is more than
+0.5 ps optimistic or more than 10 ps pessimistic, where a port is timed on one
+side only, and where a model carries an arc of a port left to the SoC. The
+differences are listed in the following table by port group, as model slack
+minus flat slack in ps, so a negative difference is pessimistic.
+
+============  =====================  =====  ================  ================
+Group         Check                  Ports  Slow              Fast
+============  =====================  =====  ================  ================
+Tap stream    setup                  75     -1.3 to -1.0      -1.2 to -1.0
+Tap stream    hold                   75     -1.0 to -0.7      -1.1 to -0.8
+Tap stream    clock-to-output late   1      -1.0              -1.0
+Tap stream    clock-to-output early  1      -1.0              -1.0
+Point stream  clock-to-output late   57     -1.0              -1.0
+Point stream  clock-to-output early  57     -1.0              -1.0
+AHB           setup                  55     -1.3 to -1.0      -1.2 to -1.0
+AHB           hold                   55     -1.0 to -0.7      -1.3 to -0.8
+AHB           clock-to-output late   34     -1.0              -1.0
+AHB           clock-to-output early  34     -1.0              -1.0
+============  =====================  =====  ================  ================
+
+The differences lie at the guard of 1 ps, within the interpolation of the
+tables. The ports without a timed path in ``func`` (``htrans[0]`` and
+``pt_data[63:56]``) have no arc. The bound holds at the driving cell and load of
+the block's constraints. At other drivers and loads the tables interpolate
+between points that are each exact to the guard, and that interpolation was not
+compared with flat timing.
+
+The models of release 1.0 were written by ``write_timing_model``, which sets
+the derates aside and writes the late clock-to-output as the early one too.
+Under the same comparison they fail, optimistic by up to 38.7 ps on the tap
+stream's hold at slow (run record of release 1.0.1).
 
 8.5 Read-back
 -------------
 
 ``make views`` reads each view back once with the tool named in the following
 table and fails on the first view that does not pass. Every read passed for the
-views of R6.
+views of R8.
 
 ===================  ========  ================================================
 View                 Tool      Check
@@ -476,23 +530,28 @@ View                 Tool      Check
                                the ports of ``dpe.v``, ``VDD`` and ``VSS`` on M7
                                only, obstructions on M1 to M7 only
 ``dpe.gds``          KLayout   one top cell ``dpe`` of the LEF size, no shape
-                               on M8, M9 or V7 to V9
+                               on M8, M9 or V7 to V9, and every layer named by
+                               the platform's layer properties or its
+                               technology file's layer map, or listed with its
+                               reason (31/0, section 8.1)
 ``dpe_*.sdc``        OpenSTA   no ``source``, path or reference pin, read
                                without a warning on ``dpe.v`` and on the
-                               wrapper around the model of its corner
-``dpe_slow.lib``,    OpenSTA   read without a warning and linked on the wrapper
-``dpe_fast.lib``
+                               wrapper around the models of its corner
+``dpe_*_late.lib``,  OpenSTA   read without a warning, as maximum and minimum
+``dpe_*_early.lib``            libraries, and linked on the wrapper
 Port timing          OpenSTA   the comparisons of sections 8.3 and 8.4. They
                                fail on a port timed in only one of model and
-                               netlist, and on a standalone slack more than
-                               0.5 ps off, except a setup slack off by the late
-                               reference arrival.
+                               netlist, on a functional arc more than 0.5 ps
+                               optimistic or 10 ps pessimistic, on an arc of a
+                               port left to the SoC, and on a standalone slack
+                               more than 0.5 ps off, except a setup slack off
+                               by the late reference arrival.
 ===================  ========  ================================================
 
 The LEF pins are not compared with the pin shapes of the GDS, and the netlists
-are not compared with the GDS, which sign-off LVS checked on the same database
-in S6. ``dpe_TT.spef`` is a copy and is not read. The ``shift`` files are read
-back, but their port slacks are not compared with those under the block's
+are not compared with the GDS, which sign-off LVS checks on the same database.
+``dpe_TT.spef`` is a copy and is not read. The ``shift`` files are read back,
+but their port slacks are not compared with those under the block's
 constraints.
 
 9 Estimates
@@ -501,8 +560,8 @@ constraints.
 The fakeram macros have typical views only, so these figures are estimates:
 
 - SRAM timing at SS and FF, for which the block's constraints derate the SRAM
-  cells by 10% early and late. The Liberty models of the block leave this
-  derate out with the others (section 8.4).
+  cells by 10% early and late. The Liberty models of the block carry this
+  derate with the others (section 8.4).
 - The workload power of 71.1 mW at TT in S6, of which 51.7 mW comes from the
   SRAM views. Glitch power is left out, because the activity comes from a
   simulation without cell delays.

@@ -2,7 +2,7 @@
 #===============================================================================
 # views_gds.py: read-back of the GDS view in KLayout
 #===============================================================================
-# Usage: views_gds.py GDS LEF LAYER_PROPERTIES [EMPTY_LAYERS]
+# Usage: views_gds.py GDS LEF LAYER_PROPERTIES TECHNOLOGY [EMPTY_LAYERS]
 
 import re
 import sys
@@ -10,9 +10,15 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
 
-gds_file, lef_file, properties_file = sys.argv[1:4]
-empty_layers = sys.argv[4].split() if len(sys.argv) > 4 else []
+gds_file, lef_file, properties_file, technology_file = sys.argv[1:5]
+empty_layers = sys.argv[5].split() if len(sys.argv) > 5 else []
 failures = []
+
+# Layers that neither platform file names
+LISTED_LAYERS = {
+    (31, 0): "soft placement blockages of the floorplan (PLACEMENT_BLK), which"
+             " the flow's GDS merge writes from the DEF with no mask meaning",
+}
 
 # Layer names of the platform's KLayout properties, "M7 drawing" for 70/0
 names = {}
@@ -20,8 +26,16 @@ for entry in ElementTree.parse(properties_file).getroot().iter("properties"):
     source = entry.findtext("source", "")
     label = entry.findtext("name", "")
     match = re.match(r"(\d+)/(\d+)", source)
-    if match:
+    if match and label:
         names[(int(match[1]), int(match[2]))] = " ".join(label.split()[3:]) or label
+
+# Layer map of the platform's KLayout technology, "DIEAREA" for 235/0
+technology = ElementTree.parse(technology_file).getroot()
+layer_map = technology.findtext(".//lefdef/layer-map", "")
+for name, layer, datatype in re.findall(r"'(\S+) : (\d+)/(\d+)'", layer_map):
+    names.setdefault((int(layer), int(datatype)), name)
+if not layer_map:
+    failures.append(f"no layer map in {technology_file}")
 
 lef = open(lef_file).read()
 macro = re.search(r"^MACRO (\S+)", lef, re.M)[1]
@@ -51,19 +65,22 @@ if top:
 # Layers
 #-------------------------------------------------------------------------------
 if top:
-    print(f"\n{'layer':>8}  {'name':<16} {'shapes':>9}")
+    print(f"\n{'layer':>8}  {'name':<16} {'shapes':>9}  reason")
     layers = sorted((layout.get_info(index).layer, layout.get_info(index).datatype, index)
                     for index in layout.layer_indexes())
     for layer, datatype, index in layers:
         name = names.get((layer, datatype), "?")
+        reason = LISTED_LAYERS.get((layer, datatype), "")
         shapes = top.begin_shapes_rec(index)
         count = 0
         while not shapes.at_end():
             count += 1
             shapes.next()
-        print(f"{layer:>4}/{datatype:<3}  {name:<16} {count:>9}")
+        print(f"{layer:>4}/{datatype:<3}  {name:<16} {count:>9}  {reason}")
         if count and name.split(" ")[0] in empty_layers:
             failures.append(f"{count} shapes on {name} ({layer}/{datatype})")
+        if count and name == "?" and not reason:
+            failures.append(f"{count} shapes on {layer}/{datatype}, a layer that the platform does not name")
 
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 print(f"\nempty cells (abstracts without layout): {', '.join(empty) or 'none'}")

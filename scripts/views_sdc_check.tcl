@@ -2,8 +2,9 @@
 # views_sdc_check.tcl: read-back of a standalone SDC
 #===============================================================================
 # Usage: SDC=<sdc> LIBS=<liberty files> NETLIST=<verilog> TOP=<module>
-#        [MODEL=<liberty>] sta -exit views_sdc_check.tcl
-# NETLIST is the routed netlist, or with MODEL a wrapper around the model.
+#        [LATE=<liberty> EARLY=<liberty>] sta -exit views_sdc_check.tcl
+# NETLIST is the routed netlist, or with LATE and EARLY a wrapper around the
+# models.
 
 #-------------------------------------------------------------------------------
 # Nothing outside the file
@@ -45,8 +46,9 @@ proc read_clean {args} {
 foreach lib $::env(LIBS) {
     read_clean read_liberty $lib
 }
-if {[info exists ::env(MODEL)]} {
-    read_clean read_liberty $::env(MODEL)
+if {[info exists ::env(LATE)]} {
+    read_clean read_liberty -max $::env(LATE)
+    read_clean read_liberty -min $::env(EARLY)
 }
 read_clean read_verilog $::env(NETLIST)
 read_clean link_design $::env(TOP)

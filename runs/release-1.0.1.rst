@@ -1,0 +1,162 @@
+==================================
+Run record: release 1.0.1
+==================================
+
+1 Purpose
+=========
+
+Release 1.0.1 leaves the design of release 1.0 as it is and changes its
+hand-off views and records. The Liberty models of 1.0 were optimistic at every
+functional port, the GDS held two layers without a name, and the block had not
+been rebuilt by ``make signoff`` as one command. This record gives the rebuild
+of the flow with the new ECO route procedure (R8), the new timing models and
+GDS read-back on R8, and the release build (R9).
+
+2 Rebuild R8
+============
+
+R8 is ``make signoff`` as one command from a clean clone of commit d5a634d,
+whose only change against release 1.0 is the ECO route procedure that destroys
+the wires of the nets of an earlier round. The build folder and ``HOME`` were
+empty, and the Makefile's 8 threads were used (12 for the ECO route, as
+pinned). The command ended with ``SIGNOFF PASS dpe: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`` and every own check passing, in 1 h 27 min
+and a peak of 21.6 GB. The wall time of each stage, from the dates of its logs,
+is listed in the following table.
+
+==============================  ==========
+Stage                           Wall time
+==============================  ==========
+synthesis                       2 min 6 s
+floorplan                       1 min 5 s
+placement                       4 min 19 s
+clock tree                      3 min 56 s
+global route                    5 min 29 s
+detailed route and fill         38 min 20 s
+final report and GDS            2 min 43 s
+routed ECO                      12 min 44 s
+``signoff run``                 10 min 36 s
+own checks, floorplan check     6 min 0 s
+==============================  ==========
+
+The routed ECO includes the detailed route of its 21 nets, 7 min 36 s.
+
+The results of R8 are those of R6E to the last digit, as listed in the
+following table, so the rebuild repeats and the folded procedure changed
+nothing. The ECO route ran one round, in which no net of an earlier round was
+listed.
+
+==============================  =============  =============
+Figure                          R6E            R8
+==============================  =============  =============
+synthesized cells               54,101         54,101
+placed cells (sign-off)         59,396         59,396
+setup slack, SS                 +5.32 ps       +5.32 ps
+hold slack, FF                  +7.651 ps      +7.651 ps
+wire length                     313,731 um     313,731 um
+ECO cells added / resized       4 / 4          4 / 4
+ECO nets routed                 21             21
+power, workload                 71.1 mW        71.1 mW
+==============================  =============  =============
+
+3 Timing models
+===============
+
+The models of release 1.0 came from ``write_timing_model``, which sets the SDC's
+derates aside while it times and writes the late clock-to-output of each output
+as the early one too. The old comparison script bounded no difference, so it
+passed. The new comparison (``scripts/views_compare.tcl``) reads a late and an
+early model as maximum and minimum libraries, keeps the SoC's derates off the
+model instance, and fails on a functional arc more than 0.5 ps optimistic or
+more than 10 ps pessimistic. On the models of 1.0, written again by the views
+of commit d5a634d on R8, it fails at both corners:
+
+.. code-block:: text
+
+   comparison: FAIL, 444 port checks out of bounds, the model times 34 ports
+   that are left to the SoC, see compare_slow.txt
+
+   group    check                   ports       min       max  at min                 at max
+   stream   setup                      75      16.7      28.6  s_axis_tdata[51]       s_axis_tlast
+   stream   hold                       75      29.4      38.7  s_axis_tdata[25]       s_axis_tdata[23]
+   point    clock-to-output_early      57      26.8      37.9  pt_valid               pt_data[12]
+   ahb      clock-to-output_early      34      10.8      72.3  hrdata[4]              hreadyout
+
+It also failed on a copy of a new late model with 15 ps added to one setup
+table (``s_axis_tlast setup: -16.0``, out of bounds on the pessimistic side).
+
+The new models (``scripts/views_timing.tcl``) take every arc from flat timing
+of the routed netlist with the SPEF and derates of its corner: setup and the
+late clock-to-output from the late analysis, hold and the early clock-to-output
+from the early analysis, and write a late and an early library at each corner.
+Two earlier forms missed the bound, for the two reasons below, found in the
+paths. The first timed each arc from the port with an ideal input transition
+and was optimistic by up to 11.6 ps at the tap-stream inputs and 29.4 ps at the
+outputs (on the routed database of R8 before its ECO). The second fixed the
+inputs and was still optimistic by up to 33.4 ps at the outputs.
+
+- The port nets are resistive. At ``clk`` (16.5 fF, from the pin on the north
+  edge to the clock root) the block's ``BUFx2_ASAP7_75t_R`` gives 57.6 ps into
+  the lumped pin that a top-level timer sees, and 68.7 ps to the far end of the
+  net in flat timing, where the port's own line carries the wire delay. The
+  model now times every arc from the input of a driving cell at each port and
+  takes off the delay of that cell into the lumped pin, which
+  ``scripts/views_drivers.tcl`` measures on a model of the pins alone. Five
+  driving cells from ``BUFx24_ASAP7_75t_R`` to ``HB1xp67_ASAP7_75t_R`` index the
+  tables by the slew that each gives at the lumped pin.
+- Once the timer has reduced a net's parasitics, it keeps them through a later
+  ``set_load``: in one session the clock-to-output of ``s_axis_tready`` was
+  624.47 ps at 10 fF and again at 2.5 fF, and 599.0 ps at 2.5 fF after the
+  SPEF was read again. The sweep now reads the SPEF again at each point, as
+  sign-off does after its SDC.
+
+With both fixes every functional arc at slow lies within 1.3 ps of flat timing,
+on the pessimistic side, which is the guard of 1 ps and the interpolation
+between merged sweep points:
+
+.. code-block:: text
+
+   group    check                   ports       min       max  at min                 at max
+   stream   setup                      75      -1.3      -1.0  s_axis_tdata[32]       s_axis_tdata[14]
+   stream   hold                       75      -1.0      -0.7  s_axis_tdata[17]       s_axis_tdata[60]
+   stream   clock-to-output_late        1      -1.0      -1.0  s_axis_tready          s_axis_tready
+   stream   clock-to-output_early       1      -1.0      -1.0  s_axis_tready          s_axis_tready
+   point    clock-to-output_late       57      -1.0      -1.0  pt_data[38]            pt_data[22]
+   point    clock-to-output_early      57      -1.0      -1.0  pt_data[26]            pt_data[5]
+   ahb      setup                      55      -1.3      -1.0  hwdata[6]              hwdata[9]
+   ahb      hold                       55      -1.0      -0.7  htrans[1]              haddr[5]
+   ahb      clock-to-output_late       34      -1.0      -1.0  hrdata[27]             hresp
+   ahb      clock-to-output_early      34      -1.0      -1.0  hrdata[3]              hrdata[0]
+
+   Out of bounds: 0
+
+At fast, on the same views, every functional arc lies between -1.3 and
+-0.8 ps. ``make views`` on R8 (both corners side by side) took 21 min, and all
+12 read-back and comparison steps passed.
+
+4 GDS layers
+============
+
+The GDS read-back of 1.0 listed 8 shapes on 31/0 and one on 235/0 without a
+name in the platform's layer properties. Both come from the DEF reader of
+KLayout in the flow's GDS merge, under the platform's technology file:
+
+- 235/0 is the die outline, which the technology file writes as ``DIEAREA``
+  and maps to 235/0 in its layer map.
+- 31/0 holds the placement blockages, which the technology file produces on
+  ``PLACEMENT_BLK``, a layer that its map gives no number, so KLayout assigns
+  a free one. The eight boxes, such as (18.738, 2.16) to (31.698, 86.16) um,
+  equal the eight soft placement blockages of the routed database of R8, and
+  lie in the top cell only. Reading a DEF of the placed database with the
+  same technology file alone put them on 1/0, so the number depends on the
+  layers already loaded.
+
+``scripts/views_gds.py`` now names a layer by the platform's layer properties
+or its technology file's layer map, lists 31/0 with its reason, and fails on
+any other layer with shapes. On a copy of the GDS of R8 with one box added on
+250/0 it failed:
+
+.. code-block:: text
+
+   GDS read-back: FAIL
+     1 shapes on 250/0, a layer that the platform does not name

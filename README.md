@@ -13,7 +13,11 @@ Configuration and tables load through a 32-bit AHB-Lite slave on its own clock.
 The block `dpe` is one flat ASAP7 block at 1.0 GHz with eight SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-6.png" alt="Routed layout of run R6" width="600">
+<img src="runs/route-6.png" alt="Routed layout of run R6E" width="440"> <img src="runs/units-8.png" alt="Cells of run R8 coloured by top-level unit, with the SRAM macros and the pins by edge" width="440">
+
+The routed layout of R6E (left), and the same layout rebuilt as R8 with its
+cells coloured by top-level unit, its SRAM macros outlined and named and its
+pins grouped by edge (right, `make picture-units`).
 
 The design is specified in *Hipped-DPE depth engine: specification*, its ports
 and registers in *Hipped-DPE depth engine: interface*, its hook-up to the SoC
@@ -35,13 +39,22 @@ routed database with every other wire kept, clean in one round of 19 minutes
 signoff/dpe.toml` on R6E, with `signoff/pending` empty. The project's own
 checks pass on R6E: scan shift through all 16 chains, the four-state reset,
 latency, fanout with the clone list, Vt mix, and the floorplan and scan check
-of R6's placement. R6 ran the stages of `make signoff` one at a time from an
-empty build folder; `make signoff` as a single command from a clean checkout
-was not run, and its ECO route now runs on the 12 threads that R6E used.
+of R6's placement.
 
-## Release
+Run R8 is `make signoff` as one command from a clean clone of commit d5a634d,
+with an empty build folder and an empty `HOME`, in 1 h 27 min at the
+Makefile's 8 threads. It ends in `SIGNOFF PASS dpe: 30 passed` with every own
+check passing, and repeats every figure of R6E to its last digit (record
+`runs/release-1.0.1.rst`, section 2).
 
-Release 1.0 is run R6E at the commit tagged `v1.0`. `signoff run signoff/dpe.toml --release` on it printed: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
+## Releases
+
+Each release rebuilds from its commit with `make signoff` and then `make
+views`. The releases are listed in the following table.
+
+| Version | Commit | Run | Sign-off verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 480404d | R6E (flow at 46e34a9, ECO at f72d5f7) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | first release: block signed off at 1.0 GHz, hand-off views, integration notes |
 
 ## RTL freeze
 
@@ -89,7 +102,7 @@ from commit d766bb0, whose RTL is that of 04c73a9.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S6E mutants | met |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written from R6E and read back; Liberty models up to 38.7 ps optimistic at SS against flat timing | `make views` on R6E (`runs/views-6.rst`) | met |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; early and late Liberty models at each corner within 0.7 to 1.3 ps of flat timing and never optimistic (release 1.0 models: up to 38.7 ps optimistic); every GDS layer named or listed | `make views` on R8 (`runs/release-1.0.1.rst`) | met |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks pass | `signoff run`, R6E | met |
 
 ## Open items and known weaknesses
@@ -119,9 +132,12 @@ from commit d766bb0, whose RTL is that of 04c73a9.
   apart. A bounded formal comparison of the arctangent unit with its mutant
   found no difference in the valid outputs but did not finish, so this rests
   on reasoning, not on a proof.
-- The Liberty models of the views are optimistic at the ports against flat
-  timing of the routed netlist, by up to 38.7 ps at SS (integration notes,
-  section 8).
+- The Liberty models are bounded against flat timing at the driving cell and
+  load of the block's constraints only. Elsewhere their tables interpolate
+  between sweep points that are each exact to a 1 ps guard, and that
+  interpolation was not compared with flat timing. They carry no arc for the
+  scan and reset ports, which the SoC times flat or by bounds (integration
+  notes, section 8.4).
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
@@ -160,6 +176,7 @@ database, the floorplan and scan check, and the fanout and Vt checks.
 | `make port-skew` | port register clock arrival by interface group (`CHECK_DB`, `CLONE_SPEF`) |
 | `make views` | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, each read back |
 | `make picture` | layout picture of `PICTURE_DB` |
+| `make picture-units` | layout picture of `PICTURE_DB` with the cells coloured by top-level unit |
 | `make power-sources`, `make ir-drop` | supply feed points and the flow's drop estimate |
 
 ## Layout of the repository
