@@ -506,10 +506,21 @@ AHB           clock-to-output early  34     -1.0              -1.0
 
 The differences lie at the guard of 1 ps, within the interpolation of the
 tables. The ports without a timed path in ``func`` (``htrans[0]`` and
-``pt_data[63:56]``) have no arc. The bound holds at the driving cell and load of
-the block's constraints. At other drivers and loads the tables interpolate
-between points that are each exact to the guard, and that interpolation was not
-compared with flat timing.
+``pt_data[63:56]``) have no arc. Between the sweep points the tables
+interpolate. The same comparison was run by hand at four conditions off the
+sweep points, with the block's constraints changed only in the driving cell or
+the load, and every functional arc stayed on the pessimistic side:
+
+==========  ==========================  ========  ================
+Corner      Driving cell                Load      Model minus flat
+==========  ==========================  ========  ================
+slow        ``BUFx12_ASAP7_75t_R``      10 fF     -1.7 to -0.5 ps
+slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -3.7 to -0.7 ps
+slow        ``BUFx2_ASAP7_75t_R``       30 fF     -1.8 to -0.2 ps
+fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.9 to -0.2 ps
+==========  ==========================  ========  ================
+
+Other drivers and loads were not compared.
 
 The models of release 1.0 were written by ``write_timing_model``, which sets
 the derates aside and writes the late clock-to-output as the early one too.

@@ -50,7 +50,9 @@ listed.
 Figure                          R6E            R8
 ==============================  =============  =============
 synthesized cells               54,101         54,101
-placed cells (sign-off)         59,396         59,396
+placed cells (placement)        54,054         54,054
+setup slack at placement        -3.9 ps        -3.9 ps
+routed cells (sign-off)         59,396         59,396
 setup slack, SS                 +5.32 ps       +5.32 ps
 hold slack, FF                  +7.651 ps      +7.651 ps
 wire length                     313,731 um     313,731 um
@@ -160,3 +162,25 @@ any other layer with shapes. On a copy of the GDS of R8 with one box added on
 
    GDS read-back: FAIL
      1 shapes on 250/0, a layer that the platform does not name
+
+5 Models off the sweep points
+=============================
+
+``make views`` compares the models at the driving cell and load of the block's
+constraints, which are sweep points. The comparison was run by hand at four
+other conditions on the views of R8, with a copy of the standalone ``func`` SDC
+in which only the driving cell of every input or the load of every output was
+changed, and flat slacks from ``scripts/views_flat.tcl`` under that copy. The
+comparison of the standalone with the block's constraints does not apply to
+these copies and was not read. Every functional arc stayed pessimistic:
+
+==========  ==========================  ========  ================  ======
+Corner      Driving cell                Load      Model minus flat  Result
+==========  ==========================  ========  ================  ======
+slow        ``BUFx12_ASAP7_75t_R``      10 fF     -1.7 to -0.5 ps   PASS
+slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -3.7 to -0.7 ps   PASS
+slow        ``BUFx2_ASAP7_75t_R``       30 fF     -1.8 to -0.2 ps   PASS
+fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.9 to -0.2 ps   PASS
+==========  ==========================  ========  ================  ======
+
+The widest margin is -3.7 ps, on the hold of ``hsel`` with ``HB2xp67``.

@@ -132,12 +132,12 @@ from commit d766bb0, whose RTL is that of 04c73a9.
   apart. A bounded formal comparison of the arctangent unit with its mutant
   found no difference in the valid outputs but did not finish, so this rests
   on reasoning, not on a proof.
-- The Liberty models are bounded against flat timing at the driving cell and
-  load of the block's constraints only. Elsewhere their tables interpolate
-  between sweep points that are each exact to a 1 ps guard, and that
-  interpolation was not compared with flat timing. They carry no arc for the
-  scan and reset ports, which the SoC times flat or by bounds (integration
-  notes, section 8.4).
+- The Liberty models are checked by `make views` against flat timing at the
+  driving cell and load of the block's constraints only. Between their sweep
+  points the tables interpolate; four conditions off the points, compared by
+  hand, stayed 0.2 to 3.7 ps pessimistic, and no other was compared. The
+  models carry no arc for the scan and reset ports, which the SoC times flat
+  or by bounds (integration notes, section 8.4).
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
