@@ -41,6 +41,10 @@ clock domain crossings             139
 The bench passes on the RTL and on the synthesized and routed netlists of
 R6E (S6E bench and gatesim).
 
+Release 1.0.1 (commit a5c82d4) leaves the design as it is and changes the
+views. Its build R9, ``make signoff`` and ``make views`` from a clean checkout,
+repeats every figure of the table above to the last digit.
+
 2 Pins
 ======
 
@@ -308,7 +312,7 @@ values.
 ``make views`` writes the hand-off views of the ECO result under
 ``build/views`` and reads every view back once (section 8.5). Another routed
 database can be given as ``VIEWS_DB``. The figures of this section are those of
-the views of R8. The views are listed in the following table.
+the views of R9. The views are listed in the following table.
 
 =================  ========================  ========================  ===============================================
 View               File                      Corner or mode            Content
@@ -532,7 +536,7 @@ stream's hold at slow (run record of release 1.0.1).
 
 ``make views`` reads each view back once with the tool named in the following
 table and fails on the first view that does not pass. Every read passed for the
-views of R8.
+views of R9.
 
 ===================  ========  ================================================
 View                 Tool      Check

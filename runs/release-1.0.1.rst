@@ -184,3 +184,91 @@ fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.9 to -0.2 ps   PASS
 ==========  ==========================  ========  ================  ======
 
 The widest margin is -3.7 ps, on the hold of ``hsel`` with ``HB2xp67``.
+
+6 Release build R9
+==================
+
+R9 is the release build of 1.0.1: a clean clone of commit a5c82d4 with an empty
+build folder and an empty ``HOME``, in which ``make signoff`` and then ``make
+views`` each ran as one command. ``.ci/run`` ran beside it for its first 12
+minutes, in a clone of its own. ``make signoff`` ended with exit 0 in
+1 h 37 min 37 s and a peak of 21.6 GB:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   latency: PASS
+   clone_list: PASS, 113 clones of 90 flops, listed in build/checks/clones.txt
+   fanout_report: PASS
+   vt_mix: PASS, SLVT 3.19% of 59331 cells
+   scan_shift: PASS
+   check_floorplan: PASS
+
+The wall time of each stage is listed in the following table, beside that of
+R8.
+
+==============================  ============  ============
+Stage                           R8            R9
+==============================  ============  ============
+synthesis                       2 min 6 s     2 min 26 s
+floorplan                       1 min 5 s     1 min 9 s
+placement                       4 min 19 s    5 min 2 s
+clock tree                      3 min 56 s    4 min 37 s
+global route                    5 min 29 s    6 min 4 s
+detailed route and fill         38 min 20 s   43 min 42 s
+final report and GDS            2 min 43 s    3 min 5 s
+routed ECO                      12 min 44 s   13 min 19 s
+``signoff run``                 10 min 36 s   11 min 20 s
+own checks, floorplan check     6 min 0 s     6 min 54 s
+``make views``                  21 min 1 s    23 min 1 s
+==============================  ============  ============
+
+The ``make views`` time of R8 is that of the views of commit a5c82d4 on the
+database of R8. Every sign-off figure of R9 equals that of R8, and so that of
+R6E, but the run time of the RTL simulation: 54,101 synthesized cells, 54,054
+placed at -3.9 ps, 59,396 routed, setup +5.32 ps, hold +7.651 ps, wire length
+313,731 um, 71.1 mW, and the same ECO of 4 added and 4 resized cells on 21
+nets, routed in one round. The clone list equals ``runs/clones.txt`` but for
+its header. The synthesized and routed netlists of R8 and R9 are equal once the
+checkout folder is replaced in the names of 60 wires, which Yosys names after
+the path of a function in ``rtl/dpe_lane.v`` (line 419). The GDS carries these
+names as net properties, so it differs too, and builds in different folders are
+not equal byte for byte.
+
+``make views`` ended with exit 0, and every read-back and comparison passed:
+
+.. code-block:: text
+
+   GDS read-back: PASS
+   LEF read-back: PASS
+   SDC read-back of dpe_func_fast.sdc on dpe_wrapper: PASS
+   ...
+   SDC read-back of dpe_shift_slow.sdc on dpe: PASS
+   comparison: PASS, see build/views/compare_fast.txt
+   comparison: PASS, see build/views/compare_slow.txt
+
+Its four models equal those written on R8 but for the path of the database in
+their header, and its comparisons give the same tables as in section 3: every
+functional arc from -1.3 to -0.7 ps at slow and from -1.3 to -0.8 ps at fast.
+``signoff run signoff/dpe.toml --release`` on the build of R9, with its own
+output folder, took 11 min 21 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` from a clean clone of a5c82d4 with an empty ``HOME`` passed in
+12 min 5 s.
+
+7 Not run
+=========
+
+- A comparison of the models with flat timing at conditions other than the
+  block's own driver and load and the four of section 5.
+- Models at TT or in ``shift``, which are timed flat as in release 1.0.
+- A top-level timer other than OpenSTA. The driver delays taken off the arcs
+  are those of OpenSTA's lumped pin, and another timer may reduce the pin
+  otherwise.
+- An ECO of more than one route round. In R8 and R9 the ECO route ended in its
+  first round, so the folded procedure that destroys the wires of an earlier
+  round's nets did not run on a list.

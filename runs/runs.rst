@@ -39,9 +39,10 @@ R7   46e34a9  placement    3      +5.6      0.0       -14.3      n/a       n/a  
 R7   46e34a9  clock tree   3      +8.4      0.0       +16.0      n/a       n/a  n/a         carry-trial.rst
 R7   46e34a9  glob. route  3      +0.7      0.0       +16.0      0         n/a  n/a         carry-trial.rst
 R8   d5a634d  ECO          3      +5.3      0.0       +7.7       0         0    8,676       release-1.0.1.rst
+R9   a5c82d4  ECO          3      +5.3      0.0       +7.7       0         0    8,676       release-1.0.1.rst
 ===  =======  ===========  =====  ========  ========  =========  ========  ===  ==========  ===============
 
-The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E and R8 give the sign-off figures (``signoff run`` with extracted
+The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8 and R9 give the sign-off figures (``signoff run`` with extracted
 parasitics, slow corner for setup and fast corner for hold, both modes).
 
 Hold at placement is judged with ideal clocks before hold repair, so it is given

@@ -41,11 +41,15 @@ checks pass on R6E: scan shift through all 16 chains, the four-state reset,
 latency, fanout with the clone list, Vt mix, and the floorplan and scan check
 of R6's placement.
 
-Run R8 is `make signoff` as one command from a clean clone of commit d5a634d,
-with an empty build folder and an empty `HOME`, in 1 h 27 min at the
-Makefile's 8 threads. It ends in `SIGNOFF PASS dpe: 30 passed` with every own
-check passing, and repeats every figure of R6E to its last digit (record
-`runs/release-1.0.1.rst`, section 2).
+Release 1.0.1 is commit a5c82d4, built as run R9: `make signoff` and then
+`make views`, each as one command, from a clean clone of that commit with an
+empty build folder and an empty `HOME`, at the Makefile's 8 threads. `make
+signoff` took 1 h 38 min and ended in `SIGNOFF PASS dpe: 30 passed` with every
+own check passing; `make views` took 23 min and every read-back and
+comparison passed; `signoff run signoff/dpe.toml --release` on that build
+ended in `SIGNOFF PASS`. R9 repeats every sign-off figure of R6E to its last
+digit, as did R8, the same one-command rebuild of commit d5a634d (record
+`runs/release-1.0.1.rst`, sections 2 and 6).
 
 ## Releases
 
@@ -55,6 +59,7 @@ views`. The releases are listed in the following table.
 | Version | Commit | Run | Sign-off verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 480404d | R6E (flow at 46e34a9, ECO at f72d5f7) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | first release: block signed off at 1.0 GHz, hand-off views, integration notes |
+| 1.0.1 | a5c82d4 | R9 (`make signoff` and `make views` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | design unchanged; early and late Liberty models at each corner, never optimistic against flat timing; every GDS layer named or listed; ECO route in one procedure; unit-coloured layout picture |
 
 ## RTL freeze
 
@@ -69,8 +74,9 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 Each figure names the run that made it and the commit of that run. R6 is the
 flow at commit 46e34a9 from an empty build folder to GDS, R6E its routed ECO
 at commit f72d5f7, and S6E the full `signoff run` with extracted parasitics on
-R6E (configuration of commit 0612ab9). R3 is the earlier closing run, given
-where a target compares with it. The latency, reset and bench figures come
+R6E (configuration of commit 0612ab9). R9 is the release build of 1.0.1 at
+commit a5c82d4 from a clean checkout, which repeats every sign-off figure of
+R6E. R3 is the earlier closing run, given where a target compares with it. The latency, reset and bench figures come
 from commit d766bb0, whose RTL is that of 04c73a9.
 
 | Target | Required | Measured | Run, commit | Status |
@@ -102,8 +108,9 @@ from commit d766bb0, whose RTL is that of 04c73a9.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S6E mutants | met |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; early and late Liberty models at each corner within 0.7 to 1.3 ps of flat timing and never optimistic (release 1.0 models: up to 38.7 ps optimistic); every GDS layer named or listed | `make views` on R8 (`runs/release-1.0.1.rst`) | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks pass | `signoff run`, R6E | met |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; early and late Liberty models at each corner 0.7 to 1.3 ps pessimistic of flat timing and never optimistic (release 1.0 models: up to 38.7 ps optimistic); every GDS layer named or listed | `make views` in R9, a5c82d4 (`runs/release-1.0.1.rst`) | met |
+| Rebuild | `make signoff` and `make views` from a clean checkout | both as one command; every sign-off figure of R6E repeated to its last digit | R9, a5c82d4 | met |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks pass with `--release` (29 with `--record` in S6E) | `signoff run`, R9, a5c82d4 | met |
 
 ## Open items and known weaknesses
 
@@ -138,6 +145,10 @@ from commit d766bb0, whose RTL is that of 04c73a9.
   hand, stayed 0.2 to 3.7 ps pessimistic, and no other was compared. The
   models carry no arc for the scan and reset ports, which the SoC times flat
   or by bounds (integration notes, section 8.4).
+- Yosys names 60 wires after the path of a function in `rtl/dpe_lane.v`, the
+  checkout folder included, so the netlists and GDS of builds in different
+  folders differ in those names and are not equal byte for byte (record
+  `runs/release-1.0.1.rst`, section 6).
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
@@ -160,7 +171,8 @@ make ci
 This runs the model self-check, the vector check, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, `signoff run --early` on the placed
-database, the floorplan and scan check, and the fanout and Vt checks.
+database, the floorplan and scan check, and the fanout and Vt checks. From a
+clean clone of commit a5c82d4 with an empty `HOME` it passed in 12 min.
 
 ## Make targets
 
