@@ -420,8 +420,8 @@ The block is modelled in ``func`` by two Liberty libraries at each corner, one
 for the late analysis (setup, maximum clock-to-output) and one for the early
 analysis (hold, minimum clock-to-output). One table cannot serve both, because
 the early and the late clock-to-output of a port differ by the spread of its
-paths and by the derates, by 31 to 110 ps at slow and 18 to 57 ps at fast. The setup and hold checks
-are the same in both libraries. The late library must be read for maximum
+paths and by the derates, by 31 to 110 ps at slow and 18 to 57 ps at fast. The
+setup and hold checks are the same in both libraries. The late library must be read for maximum
 delays and the early one for minimum delays, and the derates of the SoC must
 not reach the model, as in this OpenSTA example:
 
@@ -528,8 +528,10 @@ Other drivers and loads were not compared.
 
 The models of release 1.0 were written by ``write_timing_model``, which sets
 the derates aside and writes the late clock-to-output as the early one too.
-Under the same comparison they fail, optimistic by up to 38.7 ps on the tap
-stream's hold at slow (run record of release 1.0.1).
+Under the same comparison they fail at both corners, optimistic at slow by up
+to 38.7 ps at the inputs (hold of the tap stream) and 72.3 ps at the outputs
+(early clock-to-output of ``hreadyout``), and they carry arcs of 34 ports left
+to the SoC (run record of release 1.0.1).
 
 8.5 Read-back
 -------------

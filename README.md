@@ -108,7 +108,7 @@ from commit d766bb0, whose RTL is that of 04c73a9.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S6E mutants | met |
 | Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; early and late Liberty models at each corner 0.7 to 1.3 ps pessimistic of flat timing and never optimistic (release 1.0 models: up to 38.7 ps optimistic); every GDS layer named or listed | `make views` in R9, a5c82d4 (`runs/release-1.0.1.rst`) | met |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; early and late Liberty models at each corner 0.7 to 1.3 ps pessimistic of flat timing and never optimistic (release 1.0 models, same comparison: up to 72.3 ps optimistic); every GDS layer named or listed | `make views` in R9, a5c82d4 (`runs/release-1.0.1.rst`) | met |
 | Rebuild | `make signoff` and `make views` from a clean checkout | both as one command; every sign-off figure of R6E repeated to its last digit | R9, a5c82d4 | met |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks pass with `--release` (29 with `--record` in S6E) | `signoff run`, R9, a5c82d4 | met |
 
