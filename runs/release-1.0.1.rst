@@ -272,3 +272,9 @@ output folder, took 11 min 21 s:
 - An ECO of more than one route round. In R8 and R9 the ECO route ended in its
   first round, so the folded procedure that destroys the wires of an earlier
   round's nets did not run on a list.
+- A check of the unit picture against the RTL hierarchy. ``make
+  picture-units`` takes each register's unit from its name and each other cell
+  by connectivity. On R8, 491 cells that drive logic of more than one unit take
+  the unit of the majority, about 7,800 tie cells at scan inputs, which
+  synthesis names after their registers, count in the units, and the 8 tie
+  cells of ``pt_data[63:56]`` are drawn as unassigned.
