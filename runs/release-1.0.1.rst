@@ -260,6 +260,23 @@ output folder, took 11 min 21 s:
 ``.ci/run`` from a clean clone of a5c82d4 with an empty ``HOME`` passed in
 12 min 5 s.
 
+The layout pictures of R9 are ``runs/route-9.png`` (``make picture``) and
+``runs/units-9.png`` (``make picture-units``), which prints these classes:
+
+.. code-block:: text
+
+   u_depth                  39598
+   u_filter                  3027
+   u_ray                     8086
+   u_ahb                      410
+   u_regs                    6296
+   u_reset_core                12
+   u_reset_ahb                 10
+   u_sync_core_reset            8
+   dpe (top level)             22
+   other/physical           73684
+   macros                       8
+
 7 Not run
 =========
 

@@ -4,6 +4,18 @@
 # Writes one line a port: name, direction, setup and hold slack in ps, with
 # "-" where no constrained path starts or ends. Clock ports are left out.
 
+# Worst slack of one path search, "-" where it finds no path
+proc worst_slack {args} {
+    set worst -
+    foreach end [find_timing_paths {*}$args -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "-" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 proc write_port_slacks {file} {
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -22,14 +34,7 @@ proc write_port_slacks {file} {
         set side [expr {$direction eq "input" ? "-from" : "-to"}]
         set slacks {}
         foreach delay {max min} {
-            set worst -
-            foreach end [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
-                set slack [get_property $end slack]
-                if {$worst eq "-" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
-            lappend slacks $worst
+            lappend slacks [worst_slack $side $port -path_delay $delay]
         }
         puts $out [join [list $name $direction {*}$slacks] \t]
     }

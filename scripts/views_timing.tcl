@@ -5,6 +5,8 @@
 #        CORNER=<name> WRAPPER=<verilog> WORK=<folder> LATE=<liberty out>
 #        EARLY=<liberty out> openroad -exit views_timing.tcl
 
+source [file join [file dirname [info script]] views_ports.tcl]
+
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -22,6 +24,11 @@ set soc_ports {scan_en test_mode scan_in* scan_out* rst_n hresetn}
 # Driving cells from strong to weak, the block's own among them, and loads
 set drivers {BUFx24_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set loads   {2.5 10 25 50 100}
+
+# A sweep point pairs a data driver with a load.
+if {[llength $drivers] != [llength $loads]} {
+    error "views_timing: [llength $drivers] drivers against [llength $loads] loads"
+}
 
 # Every arc is written this much more pessimistic than the flat timing at its
 # sweep point, so that interpolation between the points stays on the safe side.
@@ -424,18 +431,6 @@ foreach driver $drivers {
 #-------------------------------------------------------------------------------
 # Sweep
 #-------------------------------------------------------------------------------
-# Worst slack of one query, "-" where it finds no path
-proc worst_slack {args} {
-    set worst -
-    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
-        set slack [get_property $end slack]
-        if {$worst eq "-" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
 proc lumped {driver name edge key} {
     return [dict get $::lumped $driver $name $edge $key]
 }

@@ -13,11 +13,12 @@ Configuration and tables load through a 32-bit AHB-Lite slave on its own clock.
 The block `dpe` is one flat ASAP7 block at 1.0 GHz with eight SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-6.png" alt="Routed layout of run R6E" width="440"> <img src="runs/units-8.png" alt="Cells of run R8 coloured by top-level unit, with the SRAM macros and the pins by edge" width="440">
+<img src="runs/route-9.png" alt="Routed layout of run R9" width="440"> <img src="runs/units-9.png" alt="Cells of run R9 coloured by top-level unit, with the SRAM macros and the pins by edge" width="440">
 
-The routed layout of R6E (left), and the same layout rebuilt as R8 with its
-cells coloured by top-level unit, its SRAM macros outlined and named and its
-pins grouped by edge (right, `make picture-units`).
+The routed layout of R9, the release build of 1.0.1 (left, `make picture`),
+and the same layout with its cells coloured by top-level unit, its SRAM macros
+outlined and named and its pins grouped by edge (right, `make
+picture-units`).
 
 The design is specified in *Hipped-DPE depth engine: specification*, its ports
 and registers in *Hipped-DPE depth engine: interface*, its hook-up to the SoC
