@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew picture picture-units signoff views views-slow views-fast clean-build
+        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew picture picture-units picture-clock signoff views views-slow views-fast clean-build
 
 all: bench
 
@@ -115,6 +115,11 @@ picture:
 picture-units:
 	@$(call own_check,picture_units,DB=$(PICTURE_DB) IMAGE=build/checks/layout_units.png \
 	  $(OPENROAD) -threads 4 scripts/picture_units.tcl)
+
+# Clock trees of clk and hclk over the floorplan, by driver depth; needs convert
+picture-clock:
+	@$(call own_check,picture_clock,DB=$(PICTURE_DB) IMAGE=build/checks/clock_tree.png \
+	  $(OPENROAD) scripts/picture_clock.tcl)
 
 #-------------------------------------------------------------------------------
 # Flow

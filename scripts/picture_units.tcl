@@ -6,6 +6,8 @@ set db_file $::env(DB)
 set image   $::env(IMAGE)
 set width   1200
 
+source [file join [file dirname [info script]] picture_mvg.tcl]
+
 if {![file exists $db_file]} {
     puts "picture_units: missing database $db_file"
     exit 1
@@ -445,22 +447,6 @@ if {[llength $macros] > 0} {
 set legend_columns [expr {max(1, int(($width - 2 * $left) / 230))}]
 set legend_rows    [expr {([llength $legend] + $legend_columns - 1) / $legend_columns}]
 set height         [expr {int($foot + 22 * $legend_rows + 10)}]
-
-# Coordinates and text
-proc px {x} {
-    global left scale die_x0
-    return [format %.1f [expr {$left + ($x - $die_x0) * $scale}]]
-}
-
-proc py {y} {
-    global head scale die_y1
-    return [format %.1f [expr {$head + ($die_y1 - $y) * $scale}]]
-}
-
-proc mvg_text {x y size anchor colour string {angle 0}} {
-    set string [string map {\\ "" \" ""} $string]
-    return "push graphic-context\ntranslate $x,$y\nrotate $angle\nfill $colour\nfont-size $size\ntext-anchor $anchor\ntext 0,0 \"$string\"\npop graphic-context"
-}
 
 # Background
 set mvg {}
