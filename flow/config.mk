@@ -17,7 +17,10 @@ export PLATFORM        = asap7
 DPE_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
 DPE_RTL   ?= $(wildcard $(DPE_ROOT)/rtl/*.v)
 
-export VERILOG_FILES    = $(DPE_RTL)
+# Yosys names the wires of an inlined function after the source file as read,
+# folder included. flow.mk runs synthesis in rtl, and the sources are read by
+# file name alone, so that the netlist does not depend on the checkout folder.
+export VERILOG_FILES    = $(notdir $(DPE_RTL))
 export SYNTH_BLACKBOXES = $(DPE_MACROS)
 export SDC_FILE         = $(DPE_ROOT)/constraints/dpe.sdc
 # SDC_FILE is gone after synthesis, so later stages read the SDC under this name.

@@ -127,9 +127,10 @@ flow-always:
 $(FLOW_SUMS)/synth.sum: flow-always
 	$(call flow_sum,$(FLOW_SYNTH_INPUTS),synth,$(FLOW_SYNTH_VARS))
 
+# Runs in rtl, where config.mk reads the sources by file name
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_SUMS)/synth.sum
 	$(FLOW_ORFS) clean_synth
-	$(FLOW_ORFS) synth
+	$(FLOW_ORFS) -C $(FLOW_ROOT)/rtl synth
 
 #-------------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, scan swap, taps and power grid
