@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew picture picture-units picture-clock signoff views views-slow views-fast clean-build
+        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast clean-build
 
 all: bench
 
@@ -94,6 +94,15 @@ port-skew:
 	DB=$(CHECK_DB) SPEF=$(CLONE_SPEF) LIBS="$(SLOW_LIBS)" $(OPENROAD) -threads 4 scripts/port_skew.tcl \
 	  > build/checks/port_skew.txt
 	tail -n 6 build/checks/port_skew.txt
+
+# Clock arrival, tree cells and clock power, for the run records
+CLOCK_POWER ?= build/signoff/dpe/power/instances.tsv
+
+clock-report:
+	mkdir -p build/checks
+	DB=$(CHECK_DB) SPEF=$(CLONE_SPEF) POWER=$(CLOCK_POWER) LIBS="$(SLOW_LIBS)" $(OPENROAD) -threads 4 \
+	  scripts/clock_report.tcl > build/checks/clock_report.txt
+	grep -v '^\[' build/checks/clock_report.txt | tail -n 40
 
 vt-mix:
 	@$(call own_check,vt_mix,DB=$(CHECK_DB) $(OPENROAD) scripts/vt_mix.tcl)
@@ -201,7 +210,8 @@ views: $(VIEWS_DB)
 signoff: eco
 	status=0; \
 	$(SIGNOFF) || status=$$?; \
-	$(MAKE) own-checks check-floorplan CHECK_DB=$(FLOW_ECO)/6_final.odb CLONE_SPEF=build/signoff/dpe/parasitics/SS.spef \
+	$(MAKE) own-checks check-floorplan clock-report port-skew CHECK_DB=$(FLOW_ECO)/6_final.odb \
+	  CLONE_SPEF=build/signoff/dpe/parasitics/SS.spef \
 	  LATENCY_LOG=build/signoff/dpe/bench/run.test=workload.log || status=1; \
 	exit $$status
 

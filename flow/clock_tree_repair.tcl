@@ -53,30 +53,170 @@ proc cts_distance {inst x y} {
 }
 
 #-------------------------------------------------------------------------------
+# Clock network by query
+#-------------------------------------------------------------------------------
+# Buffers, clock gates and registers are found by walking the nets down from
+# the clock ports, not by their names.
+proc cts_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc cts_output {inst} {
+    foreach name {Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc cts_registers_below {net} {
+    set registers {}
+    foreach iterm [cts_loads $net] {
+        set inst [$iterm getInst]
+        if {[cts_register $inst]} {
+            lappend registers $inst
+        } elseif {[cts_output $inst] ne "NULL"} {
+            lappend registers {*}[cts_registers_below [cts_output $inst]]
+        }
+    }
+    return $registers
+}
+
+proc cts_buffers_below {net} {
+    set buffers {}
+    foreach iterm [cts_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && [cts_output $inst] ne "NULL"} {
+            lappend buffers $inst {*}[cts_buffers_below [cts_output $inst]]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend buffers {*}[cts_buffers_below [cts_output $inst]]
+        }
+    }
+    return $buffers
+}
+
+proc cts_mean {insts corner} {
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [cts_arrival $inst CLK $corner]}]
+    }
+    return [expr {$sum / [llength $insts]}]
+}
+
+#-------------------------------------------------------------------------------
 # Clock arrivals at the registers
 #-------------------------------------------------------------------------------
-set cts_clock_buffers {}
-dict set cts_sum clk  {0.0 0.0 0}
-dict set cts_sum hclk {0.0 0.0 0}
-foreach inst [$cts_block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
-        lappend cts_clock_buffers $inst
+proc cts_report_means {} {
+    foreach clock {clk hclk} {
+        set registers [cts_registers_below [[ord::get_db_block] findNet $clock]]
+        dict set ::cts_mean $clock [list [cts_mean $registers slow] [cts_mean $registers fast]]
+        puts [format "clock_tree_repair: %s mean arrival %.1f ps slow, %.1f ps fast, %d registers" $clock \
+                  {*}[dict get $::cts_mean $clock] [llength $registers]]
     }
-    if {![cts_register $inst]} {
-        continue
+}
+cts_report_means
+
+#-------------------------------------------------------------------------------
+# Free branches against the gated ones
+#-------------------------------------------------------------------------------
+# Each hub drives clock gates and one free-register buffer. A free branch
+# whose registers arrive more than 10 ps before the mean of the gated
+# registers on its hub, or before the clock mean if that is earlier, gets one
+# buffer more ahead of it in each pass. Early gated branches are left alone,
+# since delaying them to the latest gate raised the mean arrival by 12 ps in
+# a trial.
+set cts_hubs {}
+set cts_net [[$cts_block findNet clk] getName]
+foreach level {root centre} {
+    set next {}
+    foreach name $cts_net {
+        foreach iterm [cts_loads [$cts_block findNet $name]] {
+            lappend next [[cts_output [$iterm getInst]] getName]
+        }
     }
-    set root [cts_root [$inst findITerm CLK]]
-    set clock [expr {$root eq "hclk" ? "hclk" : "clk"}]
-    lassign [dict get $cts_sum $clock] slow fast count
-    dict set cts_sum $clock [list [expr {$slow + [cts_arrival $inst CLK slow]}] \
-                                  [expr {$fast + [cts_arrival $inst CLK fast]}] [incr count]]
+    set cts_net $next
 }
-foreach clock {clk hclk} {
-    lassign [dict get $cts_sum $clock] slow fast count
-    dict set cts_mean $clock [list [expr {$slow / $count}] [expr {$fast / $count}]]
-    puts [format "clock_tree_repair: %s mean arrival %.1f ps slow, %.1f ps fast, %d registers" \
-              $clock [expr {$slow / $count}] [expr {$fast / $count}] $count]
+foreach name $cts_net {
+    foreach iterm [cts_loads [$cts_block findNet $name]] {
+        lappend cts_hubs [$iterm getInst]
+    }
 }
+puts "clock_tree_repair: [llength $cts_hubs] hubs"
+
+# A gate whose registers spread over much of the core has a deep leaf tree and
+# arrives late. One more than 30 ps after the mean moves from its hub to the
+# centre, one level up the trunk.
+set cts_mean_slow [lindex [dict get $::cts_mean clk] 0]
+set cts_raised 0
+foreach hub $cts_hubs {
+    set centre [[$hub findITerm A] getNet]
+    foreach iterm [cts_loads [cts_output $hub]] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set late [expr {[cts_mean [cts_registers_below [cts_output $inst]] slow] - $cts_mean_slow}]
+        if {$late > 30.0} {
+            puts [format "clock_tree_repair: %s %.1f ps after the mean, fed from the centre" [$inst getName] $late]
+            $iterm disconnect
+            $iterm connect $centre
+            incr cts_raised
+        }
+    }
+}
+if {$cts_raised} {
+    estimate_parasitics -placement
+    cts_report_means
+}
+
+set cts_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set cts_delays 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set added 0
+    foreach hub $cts_hubs {
+        set gated {}
+        set free  {}
+        foreach iterm [cts_loads [cts_output $hub]] {
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend gated {*}[cts_registers_below [cts_output [$iterm getInst]]]
+            } else {
+                lappend free $iterm
+            }
+        }
+        if {![llength $gated]} {
+            continue
+        }
+        set target [expr {min([cts_mean $gated slow], [lindex [dict get $::cts_mean clk] 0])}]
+        foreach iterm $free {
+            set inst  [$iterm getInst]
+            set early [expr {$target - [cts_mean [cts_registers_below [cts_output $inst]] slow]}]
+            puts [format "clock_tree_repair: %s %.1f ps before the gates of %s" [$inst getName] $early [$hub getName]]
+            if {$early <= 10.0} {
+                continue
+            }
+            set buffer [odb::dbInst_create $cts_block $cts_delay_master "clk_delay_$cts_delays"]
+            set net    [odb::dbNet_create $cts_block "clk_delay_$cts_delays"]
+            $net setSigType CLOCK
+            $iterm disconnect
+            [$buffer findITerm A] connect [cts_output $hub]
+            [$buffer findITerm Y] connect $net
+            $iterm connect $net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            incr cts_delays
+            incr added
+        }
+    }
+    if {!$added} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+cts_report_means
+
 
 #-------------------------------------------------------------------------------
 # SRAM clocks on the register tree
@@ -86,7 +226,8 @@ foreach clock {clk hclk} {
 # before the register mean at the fast corner, so that a flop beside the SRAM
 # holds its inputs without repair. The read paths gain the same time.
 set cts_sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set cts_sram_target [expr {[lindex [dict get $cts_mean clk] 1] - 40.0}]
+set cts_sram_target [expr {[lindex [dict get $::cts_mean clk] 1] - 40.0}]
+set cts_clock_buffers [concat [cts_buffers_below [$cts_block findNet clk]] [cts_buffers_below [$cts_block findNet hclk]]]
 set cts_taps {}
 foreach inst $cts_clock_buffers {
     set output [$inst findITerm Y]
@@ -193,7 +334,7 @@ set cts_moved 0
 dict for {name inst} $cts_port_registers {
     set clock_pin [$inst findITerm CLK]
     set root  [cts_root $clock_pin]
-    set mean  [lindex [dict get $cts_mean [expr {$root eq "hclk" ? "hclk" : "clk"}]] 0]
+    set mean  [lindex [dict get $::cts_mean [expr {$root eq "hclk" ? "hclk" : "clk"}]] 0]
     set error [expr {[cts_arrival $inst CLK slow] - $mean}]
     if {abs($error) <= 15.0 || ![dict exists $cts_leaves $root]} {
         continue
@@ -230,6 +371,32 @@ estimate_parasitics -placement
 # here keeps 15 ps in hand.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp -verbose
+
+# A flop whose QN feeds the next flop's SI has 10 to 15 ps of hold at FF on
+# the scan hop, under the margin, so each hop took a delay cell. A launch flop
+# with setup to spare on both sides becomes RVT instead, whose slower
+# clock-to-output covers the hop.
+set cts_rvt_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set cts_rvt {}
+foreach inst [$cts_block getInsts] {
+    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
+        continue
+    }
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL" || [lsearch -exact [lmap iterm [cts_loads $output] {[$iterm getMTerm] getName}] SI] < 0} {
+        continue
+    }
+    set slack [tcl::mathfunc::min {*}[lmap name {QN D} {get_property [cts_pin $inst $name] slack_max}]]
+    if {$slack > 60.0} {
+        lappend cts_rvt $inst
+    }
+}
+foreach inst $cts_rvt {
+    $inst swapMaster $cts_rvt_master
+}
+estimate_parasitics -placement
+puts "clock_tree_repair: [llength $cts_rvt] scan-hop launch flops to RVT"
+report_worst_slack -max -digits 1
 
 # Hold is repaired to HOLD_SLACK_MARGIN beyond the 8 ps uncertainty of the
 # SDC, at both corners. The delay cells (HB) are released for it alone.

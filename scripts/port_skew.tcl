@@ -9,23 +9,7 @@
 # registers whose clock comes more than EARLY_LIMIT before the mean are
 # written there with their skew, for the ECO stage.
 
-foreach name {DB LIBS SPEF} {
-    if {![info exists ::env($name)] || ![llength $::env($name)]} {
-        puts "port_skew: FAIL, $name is not set"
-        exit 1
-    }
-}
-
-suppress_message STA 1212
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
-read_db $::env(DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc [file join [file dirname [info script]] .. constraints dpe.sdc]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] sta_setup.tcl]
 
 # Midway between the early and late arrival, which undoes the 5% derates
 proc clock_arrival {inst} {
