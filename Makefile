@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks reset-x latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast clean-build
+        own-checks carry-equiv reset-x latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast clean-build
 
 all: bench
 
@@ -112,6 +112,15 @@ scan-shift:
 	@$(call own_check,scan_shift,scripts/scan_shift.sh $(CHECK_DB))
 
 own-checks: reset-x latency fanout vt-mix scan-shift
+
+# The carry trees of synthesis against the stock adder map: a width sweep and
+# the lane with its selected adders, in Yosys
+CARRY_MAP ?= flow/lcu_brent_kung_cells.v
+
+carry-equiv:
+	@$(call own_check,carry_equiv,MAP=$(CARRY_MAP) KEEP=flow/synth_keep.tcl CARRY=flow/synth_carry.tcl \
+	  LIBS="$(filter %_LVT_SS_nldm_211120.lib.gz,$(FLOW_SLOW_LIBS))" LANE=rtl/dpe_lane.v \
+	  WORK=build/checks/carry_equiv yosys -q -c scripts/carry_equiv.tcl)
 
 # Layout picture for the run records; needs xvfb-run (Debian xvfb)
 PICTURE_DB ?= $(CHECK_DB)
@@ -218,7 +227,7 @@ signoff: eco
 #-------------------------------------------------------------------------------
 # Continuous integration
 #-------------------------------------------------------------------------------
-ci: model-test cases-check mutants coverage latency reset-x place early check-floorplan fanout vt-mix
+ci: model-test cases-check mutants coverage latency reset-x carry-equiv place early check-floorplan fanout vt-mix
 
 clean-build:
 	rm -rf build/flow build/signoff

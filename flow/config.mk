@@ -50,30 +50,37 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export SYNTH_REPEATABLE_BUILD = 1
-export SYNTH_CANONICALIZE_TCL = $(DPE_FLOW)/synth_keep.tcl
 
-# Trial R7, off by default: every $lcu built as a Kogge-Stone tree of cells,
-# which ABC does not remap into a ripple, in the die and core of RTL freeze
+# The adders on the worst paths, named in synth_carry.tcl, get a Brent-Kung
+# carry tree of cells, which ABC keeps.
+export SYNTH_CANONICALIZE_TCL = $(DPE_FLOW)/synth_prepare.tcl
+export DPE_SYNTH_KEEP         = $(DPE_FLOW)/synth_keep.tcl
+export DPE_SYNTH_CARRY        = $(DPE_FLOW)/synth_carry.tcl
+export DPE_CARRY_MAP          = $(DPE_FLOW)/lcu_brent_kung_cells.v
+
+# Trial R7, off by default: every other $lcu as a Kogge-Stone tree of cells
 DPE_CARRY_CELLS ?= 0
 ifeq ($(DPE_CARRY_CELLS),1)
 export SYNTH_OPERATIONS_ARGS = -extra-map $(DPE_FLOW)/lcu_kogge_stone_cells.v
-export DPE_FROZEN_DIE        = 0.000 0.000 187.326 125.280
-export DPE_FROZEN_CORE       = 3.240 2.160 184.086 123.120
 endif
 
 #-------------------------------------------------------------------------------
 # Floorplan
 #-------------------------------------------------------------------------------
-# outline.tcl sets DIE_AREA and CORE_AREA from the synthesized area. The pin
-# channel is 10.8 um of rows beyond the 2.16 um row halo.
+# The die and core are those of RTL freeze. With DPE_OUTLINE=area,
+# outline.tcl sizes them from the synthesized area instead. The pin channel is
+# 10.8 um of rows beyond the 2.16 um row halo.
+DPE_OUTLINE ?= frozen
+export DPE_FROZEN_DIE  = 0.000 0.000 187.326 125.280
+export DPE_FROZEN_CORE = 3.240 2.160 184.086 123.120
 export DPE_UTILIZATION = 56
 export DPE_ASPECT      = 1.5
 export DPE_CHANNEL     = 12.96
 
-ifeq ($(DPE_CARRY_CELLS),1)
-export PRE_FLOORPLAN_TCL  = $(DPE_FLOW)/outline_frozen.tcl
-else
+ifeq ($(DPE_OUTLINE),area)
 export PRE_FLOORPLAN_TCL  = $(DPE_FLOW)/outline.tcl
+else
+export PRE_FLOORPLAN_TCL  = $(DPE_FLOW)/outline_frozen.tcl
 endif
 export FOOTPRINT_TCL      = $(DPE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DPE_FLOW)/scan_swap.tcl

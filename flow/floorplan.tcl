@@ -34,7 +34,7 @@ set channel  [dbu $::env(DPE_CHANNEL)]
 # Macro grid
 #-------------------------------------------------------------------------------
 # Macros sit on the site grid in x. In y they sit on a core edge, which
-# outline.tcl put on the M4 track grid, so their M4 pins are on track.
+# the outline puts on the M4 track grid, so their M4 pins are on track.
 set x_step [[[lindex [$block getRows] 0] getSite] getWidth]
 
 proc snap_x {x} {

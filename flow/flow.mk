@@ -40,8 +40,9 @@ FLOW_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stages or to none, because ORFS erases the others before the stage runs.
 # Their values, as ORFS expands them, go into the stage's sum with its files.
 FLOW_GLOBAL_VARS    = CORNERS SLOW_LIB_FILES FAST_LIB_FILES
-FLOW_SYNTH_VARS     = $(FLOW_GLOBAL_VARS) DPE_RTL
-FLOW_FLOORPLAN_VARS = $(FLOW_GLOBAL_VARS) DPE_UTILIZATION DPE_ASPECT DPE_CHANNEL DPE_PIN_LAYERS DPE_STRAPS
+FLOW_SYNTH_VARS     = $(FLOW_GLOBAL_VARS) DPE_RTL DPE_SYNTH_KEEP DPE_SYNTH_CARRY DPE_CARRY_MAP SYNTH_OPERATIONS_ARGS
+FLOW_FLOORPLAN_VARS = $(FLOW_GLOBAL_VARS) DPE_FROZEN_DIE DPE_FROZEN_CORE DPE_UTILIZATION DPE_ASPECT DPE_CHANNEL \
+                      DPE_PIN_LAYERS DPE_STRAPS
 FLOW_PLACE_VARS     = $(FLOW_GLOBAL_VARS) DPE_SLVT_LIMIT DPE_CLONE DPE_SCAN_STITCH
 
 flow_stage_vars = $(shell python3 -c "import yaml; \
@@ -51,19 +52,16 @@ flow_stage_vars = $(shell python3 -c "import yaml; \
 
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) \
                     $(FLOW_ROOT)/constraints/dpe.sdc \
-                    $(FLOW_ROOT)/flow/synth_keep.tcl
+                    $(FLOW_ROOT)/flow/synth_prepare.tcl \
+                    $(FLOW_ROOT)/flow/synth_keep.tcl \
+                    $(FLOW_ROOT)/flow/synth_carry.tcl \
+                    $(FLOW_ROOT)/flow/lcu_brent_kung_cells.v \
+                    $(FLOW_ROOT)/flow/lcu_kogge_stone_cells.v
 
-ifeq ($(DPE_CARRY_CELLS),1)
-FLOW_SYNTH_VARS     += SYNTH_OPERATIONS_ARGS
-FLOW_SYNTH_INPUTS   += $(FLOW_ROOT)/flow/lcu_kogge_stone_cells.v
-FLOW_FLOORPLAN_VARS += DPE_FROZEN_DIE DPE_FROZEN_CORE
-FLOW_FLOORPLAN_INPUTS_TRIAL = $(FLOW_ROOT)/flow/outline_frozen.tcl
-endif
-
-FLOW_FLOORPLAN_INPUTS = $(FLOW_FLOORPLAN_INPUTS_TRIAL) \
-                        $(FLOW_RESULTS)/1_2_yosys.v \
+FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v \
                         $(FLOW_RESULTS)/1_synth.sdc \
                         $(FLOW_ROOT)/flow/outline.tcl \
+                        $(FLOW_ROOT)/flow/outline_frozen.tcl \
                         $(FLOW_ROOT)/flow/floorplan.tcl \
                         $(FLOW_ROOT)/flow/scan_swap.tcl \
                         $(FLOW_ROOT)/flow/tapcell.tcl \

@@ -1,8 +1,8 @@
 #===============================================================================
 # outline_frozen.tcl: die and core of RTL freeze
 #===============================================================================
-# Replaces outline.tcl in a run whose synthesized area differs from that of
-# RTL freeze, so that the outline stays the frozen one.
+# The outline stays that of RTL freeze whatever the synthesized area, so that
+# a change in synthesis moves no macro or pin.
 
 set ::env(DIE_AREA)  $::env(DPE_FROZEN_DIE)
 set ::env(CORE_AREA) $::env(DPE_FROZEN_CORE)
