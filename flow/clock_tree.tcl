@@ -239,12 +239,14 @@ detailed_placement
 # Tree builder below the branches
 #-------------------------------------------------------------------------------
 # Given the branch nets, the tree builder leaves the trunk alone. A net that
-# it is not given gets no tree, so hclk is named too. The clock buffers are
-# SLVT: at a 1.0 ns period their leakage is under 0.1 mW, and each level is
-# about 10 ps faster than in LVT. Leaves take up to 24 registers within 40 um,
-# and no dummy loads are added, since they only burn clock power.
+# it is not given gets no tree, so hclk is named too. Trials on the R9
+# placement set the cells. SLVT above the leaves took about 40 ps off the mean
+# arrival against LVT, and BUFx16f was 8 ps faster than BUFx24 there. LVT BUFx8
+# leaves of up to 24 registers within 40 um, with no dummy loads, took the
+# clock power of the tree from 13.5 to 7.6 mW (TT, activity 0.1 at the inputs)
+# for 5 ps more than SLVT leaves.
 lappend trunk_branch_nets [$trunk_block findNet hclk]
-set trunk_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set trunk_barred {}
 foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
     if {[get_name $cell] ni $trunk_buffers} {
@@ -255,6 +257,6 @@ set ::env(DONT_USE_CELLS) [lsort -unique $trunk_barred]
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
                          -sink_clustering_size 24 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
-                         -sink_clustering_buffer BUFx8_ASAP7_75t_SL -buf_list [lrange $trunk_buffers 1 end] \
+                         -sink_clustering_buffer BUFx8_ASAP7_75t_L -buf_list [lrange $trunk_buffers 1 end] \
                          -clk_nets [join [lmap net $trunk_branch_nets {$net getName}]]]
 puts "clock_tree: [llength $trunk_branch_nets] branch nets to the tree builder"
