@@ -10,7 +10,7 @@ work. Each finding below is a concrete case worked through the plan, with its
 severity, the fix in the specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their ``+test``
 argument of ``tb/dpe_tb.v``. A second review of the plan added the cases of
-section 3.
+section 3, and a review of the clock and carry plan those of section 4.
 
 2 First review
 ==============
@@ -78,4 +78,49 @@ No.   Failing case                                                 Severity  Fix
 15    The W + 1 flush slots between frames give 4.009 cycles per    moderate  The flush runs on its own timer during the next frame's    ``workload``
       pixel at 3 lanes, over the limit of 4.0.                                first row, which emits no points (specification, section
                                                                               6.2).
+====  ===========================================================  ========  ==========================================================  ==============================
+
+4 Clock tree and carry review
+=============================
+
+The clock and carry plan (specification, sections 2.4 and 2.5) was reviewed
+against the requirements before the first run of release 1.1. The cases are
+listed in the following table. Figures come from the plan's rules applied to
+the R9 placement.
+
+====  ===========================================================  ========  ==========================================================  ==============================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  ==============================
+16    A gate whose registers spread over the core (``u_ray``        serious   A gate more than 30 ps after the mean moves from its hub    ``clocks`` (port skew),
+      clock gate, 517 registers over 123 x 120 um, 57 point                   to the centre net. In the trial on the R9 placement the     tree log of each run
+      registers) arrives late, and neither the balance, the                   ray gate went from 69.5 ps after the mean to on it.
+      port-register move nor the ECO can make a register
+      earlier, so port skew fails.
+17    A compact branch stays early after three balance passes of    moderate  Free branches take up to six passes with a 10 ps            Tree log of each run
+      one 20 ps buffer each.                                                  tolerance. Early gated branches are left, at the cost of
+                                                                              skew (specification, section 2.4).
+18    The SoC balances its tree to the block's insertion delay,     serious   The integration notes give the new arrival for each         ``make views`` comparisons,
+      which falls by about 100 ps, so a tree built to release                 corner, the views are written again, and the release        integration notes 3.1 and 4.2
+      1.0.1 clocks the block early and costs the tap input as                 table flags the change.
+      much.
+19    A hub or gate centre falls on a macro (south-west hub on      moderate  A trunk cell or gate over a macro or its halo moves to      ``check_placement``, own
+      ``u_column``), and legalisation moves it up to 13 um into               the nearest edge outside before legalisation.               floorplan check
+      the channels kept for SRAM hold buffers.
+20    A hop from QN to the next SI on one leaf has 10 to 15 ps of   moderate  Launch flops with over 60 ps of setup slack on both sides  Hold cells in the tree and
+      hold at FF, under the 16 ps margin, so every hop takes a                become RVT before hold repair. The margin was checked       route logs, ``timing`` hold
+      delay cell whatever the tree does.                                      again on R9 (99.9% within 11.7 ps) and stays at 16 ps.
+21    The clock wire model (31.9 ohm/um) was fitted to R3's leaf-   moderate  None in the flow. The tree is judged at global route and   Run records, ``timing``
+      heavy clock wire and misjudges the long trunk by about 10               at sign-off, and the mean arrival is measured on the
+      ps, inside the balance tolerances.                                      sign-off extraction.
+22    A gate at the centre of its registers is clocked a leaf tree  minor     Clock-gating setup is timed by sign-off in ``func`` at SS.  ``timing`` (func, SS)
+      (120 to 150 ps) before them, which the enable path loses.
+23    Carry trees chosen by source line move to another adder when  moderate  The adders are selected by the registers that take their   Synthesis log,
+      the RTL shifts by a line.                                               sums, and synthesis stops if the count differs from eight   ``equiv``
+                                                                              a lane.
+24    Other adders on the worst paths stay rippled.                 moderate  Eight adders a lane were chosen from the worst endpoints    ``timing`` at global route
+                                                                              at global route of R9, among them the mean sum and the
+                                                                              differences behind it.
+25    The 56.5% cap on starting utilization is not derived.         minor     The outline is frozen at RTL freeze. The cap leaves 0.5     Floorplan log
+                                                                              points of room over the 56% of the specification
+                                                                              (section 9.1).
 ====  ===========================================================  ========  ==========================================================  ==============================

@@ -101,6 +101,97 @@ response are held stable in ``clk`` flops while the acknowledge is high, so both
 are qualified crossings. A level that shows the core in reset or in release
 crosses to ``hclk`` through ``dpe_sync`` as well. No other signal crosses.
 
+2.4 Clock tree
+--------------
+
+The ``clk`` tree has a trunk placed by the flow from the floorplan, one branch
+for each clock gate and one for the free registers of each region, and leaves
+built by the tree builder below each branch. The levels are listed in the
+following table.
+
+========  ==================================  ======================================================  =======================
+Level     Cells                               Placement                                               Drives
+========  ==================================  ======================================================  =======================
+Root      1 buffer                            At the ``clk`` pin on the north edge                    Centre buffer
+Centre    1 buffer                            Centre of the hubs, weighted by their register counts   4 hubs
+Hub       4 buffers                           Centre of the region's branches, weighted likewise      Branches of its region
+Branch    27 clock gates, 4 free buffers      Centre of the branch's registers                        One leaf tree each
+Leaves    Tree builder                        Clusters of at most 24 registers within 40 um           Registers
+========  ==================================  ======================================================  =======================
+
+The regions split the core at the median x of the ``clk`` registers, and each
+half at its own median y. A gate belongs to the region of its centre, so the
+hubs serve from 1,261 to 2,340 registers (R9 placement). A gate thus sits in
+the middle of its registers, and the leaf tree below it is as shallow as its
+spread allows. A trunk cell or gate whose place falls on a macro or its row
+halo moves to the nearest edge outside it. The root stands at the pin, so that
+the SoC's driver sees one buffer input and no wire. Root, centre and hubs are
+SLVT BUFx24, the tree builder's upper levels SLVT BUFx16f and its leaves LVT
+BUFx8. SLVT takes about 8 ps off each level against LVT, and LVT leaves keep
+most of the clock power low. The tree builder adds no dummy loads. The clock gates keep the ICGx1 cell of the RTL. Clock nets are
+routed on M4 to M7 apart from their pin connections. The tree builder's root
+nets carry its non-default rule of double spacing up to the routed ECO, and
+the trunk nets have none.
+
+The free registers of a region hang on a buffer at the level of the gates, so
+that gated and ungated registers see the same number of cells above their leaf
+tree. Once the tree is built, a gate whose registers arrive more than 30 ps
+after the mean arrival of ``clk`` at SS moves from its hub to the centre net,
+one level up. Then each free branch whose registers arrive more than 10 ps
+before the mean of the gated registers on its hub, or before the clock mean if
+that is earlier, gets one more buffer ahead of it, in up to six passes. Early
+gated branches are left as they are, so that the balance does not raise the
+insertion delay.
+
+Each SRAM clock pin leaves the net before the tree and gets a buffer of its own
+afterwards, fed from the ungated tree where it arrives about 40 ps before the
+register mean at FF, so that a flop beside the macro holds its inputs without
+repair. A port register more than 15 ps from the mean at SS moves to a leaf of
+its own branch within 25 um that lies nearer the mean, with at most 24
+registers on a leaf. The routed ECO gives each port register still more than
+45 ps early two clock buffers at its pin. The ``hclk`` tree, 106 registers, is
+built by the tree builder alone from its pin.
+
+The scan chains are stitched at placement by clock gate and then by location
+(section 13), so consecutive flops share a branch except where a chain passes
+from one gate's group to the next, and mostly share a leaf. A hop from QN to
+the next SI on one leaf has 10 to 15 ps of hold at FF, under the 16 ps repair
+margin, so each hop would take a delay cell. A flop whose QN feeds an SI and
+whose setup slack exceeds 60 ps at SS on both its input and its output
+becomes SDFHx1 in RVT before hold repair, and its slower clock-to-output
+covers the hop. The tree is the same in ``func`` and ``shift``: ``scan_en``
+opens every gate, and the reset forces every gate on, so no mode or reset
+leaves a branch without edges.
+
+The targets at SS on the sign-off extraction are a mean ``clk`` register
+arrival of at most 270 ps, every port register within 50 ps of the mean at
+every corner (section 11), and at most 2,000 hold cells, with the hold margin
+of 16 ps kept. The margin was checked again on R9: the flow's hold estimate
+after global route lay within 11.7 ps of sign-off's at FF for 99.9% of the
+15,744 register inputs. The insertion delay is part of the SoC's view of the
+block, so the integration notes give it for each corner with every release.
+
+2.5 Carry structure
+-------------------
+
+Eight adders in each unwrap lane lie on the period's worst paths: the three
+candidate sums (``c0_b`` to ``c2_b``), the mean sum, the three differences
+behind it and the hypothesis score (sections 3.7 and 4.2). Their carries are
+built as Brent-Kung prefix trees of AO21 and AND2 cells, which the final
+mapping keeps. Its area recovery otherwise folds a prefix tree back into a
+ripple of up to 22 MAJ cells, 700 ps of the 1,000 ps period at SS for a
+candidate sum. The mean sum takes a tree too, because a difference with a
+tree waits for the last bit of a rippled mean. Every other adder keeps the
+stock map.
+
+The adders are selected in synthesis by the registers or wires that take
+their sums, and synthesis stops unless it finds exactly eight in each lane.
+A Brent-Kung tree needs about 40% of the cells of a Kogge-Stone tree, which
+keeps the starting utilization in the frozen outline of RTL freeze at 56.08%,
+within the limit of 56.5%. The map is proved equal to the stock adders for
+additions and subtractions of 1 to 33 bits and for the whole lane
+(``make carry-equiv``).
+
 3 Arithmetic
 ============
 
