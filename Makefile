@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks carry-equiv reset-x latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast clean-build
+        own-checks carry-equiv reset-x latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast views-probes clean-build
 
 all: bench
 
@@ -151,7 +151,7 @@ include flow/flow.mk
 # view is written in a session of its own corner, since with both corners
 # loaded the fast view gets the slow clock-to-output. ASAP7 has one set of
 # extraction rules, so the three SPEF files are one extraction.
-VIEWS          = build/views
+VIEWS         ?= build/views
 VIEWS_DB      ?= $(FLOW_ECO)/6_final.odb
 VIEWS_OBS      = M1 M2 M3 M4 M5 M6 M7
 VIEWS_WORK     = $(VIEWS)/work
@@ -213,6 +213,32 @@ views: $(VIEWS_DB)
 	  $(call views_print,PLATFORM_DIR)/KLayout/asap7.lyp \
 	  $(call views_print,PLATFORM_DIR)/KLayout/asap7.lyt "M8 M9 V7 V8 V9")
 	@tail -q -n 1 $(VIEWS_WORK)/*check*.log $(VIEWS_WORK)/compare_*.log
+
+# The models at port conditions off the sweep, on the views of make views:
+# corner, driving cell of every input and load of every output. The SDC copy
+# changes only those, so its timing is not compared with the project SDC.
+VIEWS_PROBES = slow:BUFx12_ASAP7_75t_R:10 slow:HB2xp67_ASAP7_75t_R:10 slow:BUFx2_ASAP7_75t_R:30 \
+               fast:BUFx12_ASAP7_75t_R:30
+
+views-probes:
+	set -e; for probe in $(VIEWS_PROBES); do \
+	  IFS=: read corner driver load <<< "$$probe"; \
+	  name=probe_$${corner}_$${driver%%_*}_$${load}; \
+	  sed -e "s/^set_driving_cell -lib_cell BUFx2_ASAP7_75t_R /set_driving_cell -lib_cell $$driver /" \
+	      -e "s/^set_load -pin_load 10.0000 /set_load -pin_load $$load /" \
+	      $(VIEWS)/dpe_func_$$corner.sdc > $(VIEWS_WORK)/$$name.sdc; \
+	  test $$(grep -c "^set_driving_cell -lib_cell $$driver " $(VIEWS_WORK)/$$name.sdc) -gt 0; \
+	  test $$(grep -c "^set_load -pin_load $$load" $(VIEWS_WORK)/$$name.sdc) -gt 0; \
+	  spef=$$(test $$corner = slow && echo SS || echo FF); \
+	  $(call views_step,flat_$$name,DB=$(VIEWS_DB) LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
+	    SPEF=$(VIEWS)/dpe_$$spef.spef SDC=$(VIEWS_WORK)/$$name.sdc SLACKS=$(VIEWS_WORK)/flat_$$name.tsv \
+	    $(VIEWS_OPENROAD) scripts/views_flat.tcl); \
+	  $(call views_step,compare_$$name,WRAPPER=$(VIEWS_WORK)/dpe_wrapper.v LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
+	    LATE=$(VIEWS)/dpe_$${corner}_late.lib EARLY=$(VIEWS)/dpe_$${corner}_early.lib SDC=$(VIEWS_WORK)/$$name.sdc \
+	    FLAT=$(VIEWS_WORK)/flat_$$name.tsv PROJECT=none SLACKS=$(VIEWS_WORK)/model_$$name.tsv \
+	    OUT=$(VIEWS)/compare_$$name.txt $(VIEWS_STA) scripts/views_compare.tcl); \
+	  echo "$$name: $$(tail -n 1 $(VIEWS_WORK)/compare_$$name.log)"; \
+	done
 
 # Every level from a clean checkout: flow to GDS, the timing ECO on the routed
 # database, the sign-off command and the project's own checks on its result.

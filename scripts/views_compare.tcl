@@ -5,7 +5,9 @@
 #        SDC=<sdc> FLAT=<tsv> PROJECT=<tsv> SLACKS=<tsv> OUT=<report>
 #        sta -exit views_compare.tcl
 # FLAT holds the port slacks of the routed netlist under SDC, PROJECT those
-# under the project SDC in the same session that wrote SDC.
+# under the project SDC in the same session that wrote SDC. PROJECT=none, for
+# an SDC whose port conditions were changed by hand, leaves that comparison
+# out, and the report says so.
 
 source [file join [file dirname [info script]] views_ports.tcl]
 
@@ -48,7 +50,8 @@ proc read_slacks {file} {
 
 set model   [read_slacks $::env(SLACKS)]
 set flat    [read_slacks $::env(FLAT)]
-set project [read_slacks $::env(PROJECT)]
+set against_project [expr {$::env(PROJECT) ne "none"}]
+set project [expr {$against_project ? [read_slacks $::env(PROJECT)] : $flat}]
 
 set groups {
     reset  {rst_n hresetn}
@@ -209,14 +212,18 @@ puts $out "\nLeft to the SoC (no arc in the model): [llength $soc_ports] ports, 
 foreach line $soc_timed {
     puts $out "  $line"
 }
-puts $out "\nFlat slacks, standalone SDC against project SDC, beyond 0.5 ps:"
-puts $out "  on crossings bounded without clock latency: [llength $crossings]"
-foreach line $crossings {
-    puts $out "    $line"
-}
-puts $out "  elsewhere: [llength $mismatches]"
-foreach line $mismatches {
-    puts $out "    $line"
+if {$against_project} {
+    puts $out "\nFlat slacks, standalone SDC against project SDC, beyond 0.5 ps:"
+    puts $out "  on crossings bounded without clock latency: [llength $crossings]"
+    foreach line $crossings {
+        puts $out "    $line"
+    }
+    puts $out "  elsewhere: [llength $mismatches]"
+    foreach line $mismatches {
+        puts $out "    $line"
+    }
+} else {
+    puts $out "\nFlat slacks, standalone SDC against project SDC: not compared (PROJECT=none)"
 }
 close $out
 
