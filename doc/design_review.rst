@@ -96,9 +96,10 @@ No.   Failing case                                                 Severity  Fix
       registers) arrives late, and neither the balance, the                   ray gate went from 69.5 ps after the mean to on it.
       port-register move nor the ECO can make a register
       earlier, so port skew fails.
-17    A compact branch stays early after three balance passes of    moderate  Free branches take up to six passes with a 10 ps            Tree log of each run
-      one 20 ps buffer each.                                                  tolerance. Early gated branches are left, at the cost of
-                                                                              skew (specification, section 2.4).
+17    A compact branch stays early after three balance passes of    moderate  Every branch more than 15 ps before the mean takes up to   Tree log of each run
+      one 20 ps buffer each.                                                  six buffers. Balancing the free branches alone left a lane
+                                                                              register 78 ps after the compare register it fed in R10,
+                                                                              on the worst setup path.
 18    The SoC balances its tree to the block's insertion delay,     serious   The integration notes give the new arrival for each         ``make views`` comparisons,
       which falls by about 100 ps, so a tree built to release                 corner, the views are written again, and the release        integration notes 3.1 and 4.2
       1.0.1 clocks the block early and costs the tap input as                 table flags the change.

@@ -137,11 +137,10 @@ The free registers of a region hang on a buffer at the level of the gates, so
 that gated and ungated registers see the same number of cells above their leaf
 tree. Once the tree is built, a gate whose registers arrive more than 30 ps
 after the mean arrival of ``clk`` at SS moves from its hub to the centre net,
-one level up. Then each free branch whose registers arrive more than 10 ps
-before the mean of the gated registers on its hub, or before the clock mean if
-that is earlier, gets one more buffer ahead of it, in up to six passes. Early
-gated branches are left as they are, so that the balance does not raise the
-insertion delay.
+one level up. Then each branch, gated or free, whose registers arrive more
+than 15 ps before that mean gets one more buffer ahead of it, in up to six
+passes, so that a path between two branches sees little skew. Late branches
+are not delayed further.
 
 Each SRAM clock pin leaves the net before the tree and gets a buffer of its own
 afterwards, fed from the ungated tree where it arrives about 40 ps before the

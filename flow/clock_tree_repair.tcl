@@ -119,14 +119,16 @@ proc cts_report_means {} {
 cts_report_means
 
 #-------------------------------------------------------------------------------
-# Free branches against the gated ones
+# Branch balance
 #-------------------------------------------------------------------------------
-# Each hub drives clock gates and one free-register buffer. A free branch
-# whose registers arrive more than 10 ps before the mean of the gated
-# registers on its hub, or before the clock mean if that is earlier, gets one
-# buffer more ahead of it in each pass. Early gated branches are left alone,
-# since delaying them to the latest gate raised the mean arrival by 12 ps in
-# a trial.
+# The branches are the clock gates and the free-register buffers on the hubs.
+# A gate whose registers spread over much of the core has a deep leaf tree and
+# arrives late: one more than 30 ps after the mean moves from its hub to the
+# centre, one level up the trunk. Then every branch, gated or free, whose
+# registers arrive more than 15 ps before that mean at SS gets one buffer more
+# ahead of it in each pass. In R10, which balanced only the free branches, a
+# lane register launched 78 ps after the capturing compare gate's register
+# and set the worst setup path.
 set cts_hubs {}
 set cts_net [[$cts_block findNet clk] getName]
 foreach level {root centre} {
@@ -143,11 +145,7 @@ foreach name $cts_net {
         lappend cts_hubs [$iterm getInst]
     }
 }
-puts "clock_tree_repair: [llength $cts_hubs] hubs"
 
-# A gate whose registers spread over much of the core has a deep leaf tree and
-# arrives late. One more than 30 ps after the mean moves from its hub to the
-# centre, one level up the trunk.
 set cts_mean_slow [lindex [dict get $::cts_mean clk] 0]
 set cts_raised 0
 foreach hub $cts_hubs {
@@ -171,29 +169,16 @@ if {$cts_raised} {
     cts_report_means
 }
 
+set cts_target [lindex [dict get $::cts_mean clk] 0]
 set cts_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set cts_delays 0
 for {set pass 0} {$pass < 6} {incr pass} {
     set added 0
     foreach hub $cts_hubs {
-        set gated {}
-        set free  {}
         foreach iterm [cts_loads [cts_output $hub]] {
-            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                lappend gated {*}[cts_registers_below [cts_output [$iterm getInst]]]
-            } else {
-                lappend free $iterm
-            }
-        }
-        if {![llength $gated]} {
-            continue
-        }
-        set target [expr {min([cts_mean $gated slow], [lindex [dict get $::cts_mean clk] 0])}]
-        foreach iterm $free {
             set inst  [$iterm getInst]
-            set early [expr {$target - [cts_mean [cts_registers_below [cts_output $inst]] slow]}]
-            puts [format "clock_tree_repair: %s %.1f ps before the gates of %s" [$inst getName] $early [$hub getName]]
-            if {$early <= 10.0} {
+            set early [expr {$cts_target - [cts_mean [cts_registers_below [cts_output $inst]] slow]}]
+            if {$early <= 15.0} {
                 continue
             }
             set buffer [odb::dbInst_create $cts_block $cts_delay_master "clk_delay_$cts_delays"]
@@ -209,6 +194,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
             incr added
         }
     }
+    puts "clock_tree_repair: balance pass $pass, $added branches delayed"
     if {!$added} {
         break
     }
@@ -216,7 +202,6 @@ for {set pass 0} {$pass < 6} {incr pass} {
     estimate_parasitics -placement
 }
 cts_report_means
-
 
 #-------------------------------------------------------------------------------
 # SRAM clocks on the register tree
