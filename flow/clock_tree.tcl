@@ -165,7 +165,7 @@ foreach iterm $trunk_free {
 set trunk_branch_nets [lmap gate $trunk_gates {[[lindex $gate 0] findITerm GCLK] getNet}]
 dict for {region iterms} $trunk_by_region {
     set buffer [odb::dbInst_create $trunk_block $trunk_free_master "clk_free_$region"]
-    set net    [odb::dbNet_create $trunk_block "clk_free_$region"]
+    set net    [odb::dbNet_create $trunk_block "clknet_free_$region"]
     $net setSigType CLOCK
     foreach iterm $iterms {
         $iterm disconnect
@@ -188,7 +188,7 @@ dict for {region iterms} $trunk_by_region {
 proc trunk_buffer {name input x y} {
     set master [[ord::get_db] findMaster $::trunk_master]
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    set net  [odb::dbNet_create [ord::get_db_block] $name]
+    set net  [odb::dbNet_create [ord::get_db_block] [string map {clk_ clknet_} $name]]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net

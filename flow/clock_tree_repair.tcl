@@ -182,7 +182,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
                 continue
             }
             set buffer [odb::dbInst_create $cts_block $cts_delay_master "clk_delay_$cts_delays"]
-            set net    [odb::dbNet_create $cts_block "clk_delay_$cts_delays"]
+            set net    [odb::dbNet_create $cts_block "clknet_delay_$cts_delays"]
             $net setSigType CLOCK
             $iterm disconnect
             [$buffer findITerm A] connect [cts_output $hub]
