@@ -183,13 +183,17 @@ clean clone of commit a5c82d4 with an empty `HOME` it passed in 12 min.
 | `make bench`, `make mutants`, `make coverage` | the bench, mutants and coverage through `signoff run --only` |
 | `make synth` ... `make final` | flow stages `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` |
 | `make eco` | routed ECO on the final database (`flow/eco*.tcl`) |
-| `make signoff` | everything from a clean checkout: flow, ECO, `signoff run`, own checks |
+| `make signoff` | everything from a clean checkout: flow, ECO, `signoff run`, own checks, clock report and port skew |
 | `make own-checks` | four-state reset, latency, fanout with the clone list, Vt mix, scan shift on `CHECK_DB` |
 | `make check-floorplan` | floorplan, pin side, keep-out and scan check of the placed database |
 | `make port-skew` | port register clock arrival by interface group (`CHECK_DB`, `CLONE_SPEF`) |
+| `make clock-report` | mean clock arrival, clock-tree cells, hold cells and the clock network's share of the sign-off power (`CHECK_DB`, `CLONE_SPEF`, `CLOCK_POWER`) |
+| `make carry-equiv` | proof that the carry trees of cells equal the stock adders |
 | `make views` | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, each read back |
+| `make views-probes` | the models against flat timing at four port conditions off the sweep |
 | `make picture` | layout picture of `PICTURE_DB` |
 | `make picture-units` | layout picture of `PICTURE_DB` with the cells coloured by top-level unit |
+| `make picture-clock` | the clock trees of `PICTURE_DB` over the floorplan |
 | `make power-sources`, `make ir-drop` | supply feed points and the flow's drop estimate |
 
 ## Layout of the repository
