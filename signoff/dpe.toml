@@ -41,9 +41,11 @@ model = ["rtl/models/fakeram7_128x64.v"]
 # Timing ECO on the routed database
 #-------------------------------------------------------------------------------
 # Buffers, sizes and threshold voltages only; cells that the ECO leaves alone
-# keep their places.
+# keep their places. The start is the routed database ahead of the final
+# stage, because an ECO that finds nothing to do leaves the final database as
+# it is, and sign-off refuses a start equal to the layout it judges.
 [frozen]
-start = "build/flow/results/asap7/dpe/base/6_final.odb"
+start = "build/flow/results/asap7/dpe/base/5_route.odb"
 keep  = ["logic", "placement", "pins", "outline"]
 
 #-------------------------------------------------------------------------------
