@@ -10,6 +10,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read before the parasitics, it put scan_in[10] of R12 10 ps
+# late and hid a hold miss of 2.1 ps at SS, so the SDC is read again between
+# two reads of the SPEF, as sign-off reads them.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
+read_sdc $::env(RESULTS_DIR)/eco_start.sdc
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
 }
