@@ -1,16 +1,16 @@
 name,figure,value
 dpe,bench_cycles_per_pixel,4
 dpe,bench_point_latency,48
-dpe,cell_area_um2,8676.15
+dpe,cell_area_um2,8120.33
 dpe,core_area_um2,21875.1
 dpe,die_area_um2,23468.2
 dpe,excepted_endpoints,802
 dpe,exceptions,11
-dpe,hold_slack_ns,0.007651
+dpe,hold_slack_ns,0.002188
 dpe,max_delays_ns,13.5
 dpe,period_ns,1
-dpe,power_mw,71.1031
-dpe,setup_slack_ns,0.00532
-dpe,synth_cells,54101
-dpe,timed_endpoints,32990
-dpe,wire_length_um,313731
+dpe,power_mw,67.7496
+dpe,setup_slack_ns,0.002213
+dpe,synth_cells,55289
+dpe,timed_endpoints,33022
+dpe,wire_length_um,307207
