@@ -152,3 +152,179 @@ Commit       Folders                         ``1_2_yosys.v``      ``1_synth.sdc`
 Its netlist names no folder. Before the change, the netlist of 15d2b81 with
 the folder taken out of the names equalled the netlist of the fix byte for
 byte, with the same 54,109 cells.
+
+5 Run R10
+=========
+
+R10 built commit 72aadb4 (the tree of section 2 as trial K12, with the free
+branches alone balanced, and the carry trees) with ``make signoff`` from a clean
+clone and an empty build folder, at 8 threads. The figures are listed in the
+following table.
+
+=====================================  =================================
+Stage                                  R10
+=====================================  =================================
+placement                              54,204 cells, setup +1.6 ps
+tree, ``clk`` mean at SS (estimate)    318.8 ps, 313.5 ps after balance
+tree, scan-hop launch flops to RVT     7,308
+global route, setup before repair      -37.8 ps (``u_filter.far_d``)
+global route, setup after repair       +0.2 ps, 105 hold cells added
+routed, before the ECO (extracted)     setup -11.5 ps, hold -1.0 ps
+ECO                                    4 threshold-voltage swaps, 1 hold
+                                       buffer, 18 nets routed
+sign-off slack after the ECO           setup +8.3 ps (SS), hold +5.2 ps
+                                       (FF)
+``clk`` mean arrival at SS             197.1 ps (R9: 364.2 ps)
+hold cells                             1,201, 572 of them on scan inputs
+=====================================  =================================
+
+The worst path before the ECO ran from ``g_lane[1].out_index[0]`` through a
+16-stage MAJ compare to ``u_unwrap.lower_q[1]``. Its launch register hung on
+lane 1's gate, 78 ps after the capturing register on the compare gate, whose
+leaf tree is one level shallower, and both flops had become RVT. Setup fell
+11.7 ps from the repair after global route to the extracted routed database,
+as it fell 8.5 ps in R6.
+
+Sign-off failed on R10 for a cause outside the tree's timing: the trunk,
+free-branch and delay buffers had nets of their own instance names, which a
+Verilog netlist cannot hold. Every check that reads the netlist stopped
+(``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``ir``,
+``gatesim``, ``frozen``), the SPEF lost those 13 nets (``parasitics``), and the
+scan-shift check could not build its netlist, while ``slack``, ``clocks``,
+``routing``, ``drc`` and ``lvs`` passed. The ``record`` check failed as well,
+since the main figures moved from those of R9. The nets are now named
+``clknet_*`` (commit b66fec9).
+
+Three changes went into the release build from R10. Every branch, gated or
+free, more than 15 ps before the ``clk`` mean now takes delay buffers ahead of
+it, since the mean at sign-off (197.1 ps) leaves room for the 12 ps that this
+cost in trial K6. The repair after global route keeps 15 ps of setup in hand
+for the loss to the extracted database. The nets of the trunk are renamed.
+
+6 Release build R12
+===================
+
+R12 built commit b66fec9 with ``make signoff`` as one command from a clean
+clone, with an empty build folder and an empty ``HOME``, at the Makefile's 8
+threads. The flow figures are listed in the following table.
+
+=====================================  =================================
+Stage                                  R12
+=====================================  =================================
+synthesis                              55,289 cells, 12,266.5 um2
+floorplan                              56.08% starting utilization
+placement                              54,204 cells, setup +1.6 ps
+tree, ``clk`` mean at SS (estimate)    311.6 ps after raising 3 gates,
+                                       320.4 ps after balancing 21
+                                       branches
+tree, scan-hop launch flops to RVT     7,301
+tree, setup after repair               +14.7 ps
+global route, setup before repair      -37.5 ps (``u_filter.far_d``)
+global route, setup after repair       +15.0 ps (margin 15 ps), 358
+                                       resized, 9 buffers
+detailed route                         43 min 30 s, 309,468 um
+routed, before the ECO (extracted)     setup +2.2 ps, hold +12.1 ps
+=====================================  =================================
+
+Setup at SS is met on the routed, extracted database before any ECO, and the
+worst setup path is no longer a lane sum. Three gates (the two ``u_ray`` gates
+and ``u_tag_gate``) hung from the centre, and 21 branches took delay buffers.
+
+The ECO of b66fec9 found timing met and made no edit. Sign-off then stopped
+the frozen check (``frozen.start is the final layout itself``), because the
+final database equalled its start, and found a hold miss of 2.1 ps at SS on
+``scan_in[10]`` to the first flop of chain 10, in ``func`` and ``shift``. The
+ECO had read the block's constraints before the parasitics, and the mean clock
+arrival behind the port budgets came out 10 ps late (247.1 against 236.8 ps).
+Commit cc4733d reads the constraints again between two reads of the SPEF, as
+sign-off does, and commit 14257c1 starts the frozen check from the routed
+database ahead of the final stage, which passed on R12 (``signoff run --only
+frozen``).
+
+While the ECO of cc4733d was being started, a ``make eco`` from another clone
+of the same commit found the stage sums naming another folder and removed the
+synthesis results of R12's build folder, and a ``make floorplan`` and ``make
+place`` in R12's clone then rebuilt the floorplan and part of the placement.
+The synthesis results were restored from a synthesis of commit 72aadb4, whose
+synthesis inputs equal b66fec9's and whose netlist is independent of the
+folder (section 4). The routed database and everything after it are R12's own.
+The ECO of cc4733d (run R12E) and every later step ran stage by stage on that
+routed database, with ``make -o`` keeping the earlier stages as they were.
+
+7 Sign-off and targets
+======================
+
+``signoff run signoff/dpe.toml --record`` on R12E at commit 14257c1 ended in
+``SIGNOFF PASS dpe: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record`` and wrote ``runs/signoff.csv`` (commit fd0b117).
+``signoff run signoff/dpe.toml --release`` on R12E at that commit ended in
+``SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`` (own ``--out``, 12 min).
+
+The ECO of R12E added one HB cell on the path from ``scan_in[10]`` and
+rerouted its nets, clean in one round. The targets of the release are listed
+in the following table, before (R9, release 1.0.1) and after (R12E). The
+clock arrival is measured by ``make clock-report`` and the port registers by
+sign-off's ``clocks`` check.
+
+=========================================  =================  =================  ========
+Target                                     R9                 R12E               Status
+=========================================  =================  =================  ========
+``clk`` mean arrival at SS at most 270 ps  364.2 ps           259.1 ps           met
+port registers within 50 ps of the mean    44.0 ps            27.1 ps            met
+hold cells at most 2,000, margin 16 ps     4,050              1,194              met
+setup at SS before any ECO                 -8.2 ps (R6)       +2.2 ps (R12)      met
+worst path before the ECO not a lane sum   lane sum ``c0_b``  unwrap compare     met
+starting utilization at most 56.5%         55.69%             56.08%             met
+logic power at least 10% below 19.4 mW     19.43 mW           16.07 mW (-17.3%)  met
+clock network power, share of the logic    6.88 mW (35.4%)    3.95 mW (24.6%)    recorded
+netlists of two folders equal              no (720 lines)     yes (72aadb4)      met
+=========================================  =================  =================  ========
+
+The logic power is the sign-off power minus the power of the SRAM instances,
+and the clock network is every buffer, inverter and clock gate found from the
+clock ports, dummy loads included (``make clock-report``). Of the saving, the
+clock network gives 2.93 mW.
+
+8 Views
+=======
+
+``make views`` on R12E (with ``make -o`` keeping the ECO's database) wrote
+every view and passed every read-back and both comparisons in 26 min. The
+models against flat timing, model slack minus flat slack over every functional
+arc, and the four conditions off the sweep of ``make views-probes`` are listed
+in the following table.
+
+==========  ==========================  ========  ================
+Corner      Driving cell                Load      Model minus flat
+==========  ==========================  ========  ================
+slow        ``BUFx2_ASAP7_75t_R``       10 fF     -1.5 to -0.7 ps
+fast        ``BUFx2_ASAP7_75t_R``       10 fF     -1.3 to -0.8 ps
+slow        ``BUFx12_ASAP7_75t_R``      10 fF     -2.1 to -0.4 ps
+slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -3.6 to -0.8 ps
+slow        ``BUFx2_ASAP7_75t_R``       30 fF     -2.0 to -0.0 ps
+fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.8 to -0.1 ps
+==========  ==========================  ========  ================
+
+The reference arrivals of the hand-off SDC fell with the tree: ``clk`` late
+arrival 281.0 ps at slow and 184.9 ps at fast, against 393.8 and 235.4 ps in
+release 1.0.1.
+
+9 Not run and open
+==================
+
+- ``make signoff`` as one command from the release commit was not run: R12
+  ran as one command from b66fec9 to the routed database, and the ECO,
+  sign-off, own checks and views of R12E ran stage by stage (section 6). The
+  placement for the floorplan check was rebuilt in another folder from R12's
+  floorplan and gave the same summary as R12's own placement report (54,204
+  cells, 7,846.4 um2, setup +1.6 ps).
+- The tree stage's estimate decided the balance of the branches, and it cost
+  62 ps of mean arrival at sign-off against R10 for the 9 ps it showed. A
+  balance judged on extracted timing, or a wire model fitted to the new trunk,
+  was not tried.
+- Sign-off of R10 stopped on its netlist, so R10's power and equivalence were
+  not measured.
+- The ECO's hold check was wrong in every earlier release in the same way
+  (constraints read before the parasitics); R6E and R9 met hold at sign-off,
+  so it did not show there.

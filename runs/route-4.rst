@@ -219,18 +219,17 @@ drop (1.18%), power (71.1 mW) and equivalence pass.
 The following table compares the sign-off figures of the routed databases of
 R3 and R6, before either ECO.
 
-=======================================  ==============  ==============
-Figure                                   R3              R6
-=======================================  ==============  ==============
-clock skew, ``clk`` (clocks check)       143.3 ps        129.2 ps
-mean ``clk`` arrival SS / TT / FF        362 / 268 / 216 364.2 / 269.4 / 217.8 ps
-worst clock slew at TT                   60 ps           55.1 ps
-hold cells                               9,621           4,050
-hold slack FF / TT / SS                  +0.08 / +10.3   +7.7 / +17.8
-                                         / +18.0 ps      / +24.7 ps
-setup slack SS                           -3.0 ps         -8.2 ps
-standard-cell area                       9,003 um2       8,676 um2
-=======================================  ==============  ==============
+==================================  ========================  ========================
+Figure                              R3                        R6
+==================================  ========================  ========================
+clock skew, ``clk`` (clocks check)  143.3 ps                  129.2 ps
+mean ``clk`` arrival SS / TT / FF   362 / 268 / 216 ps        364.2 / 269.4 / 217.8 ps
+worst clock slew at TT              60 ps                     55.1 ps
+hold cells                          9,621                     4,050
+hold slack FF / TT / SS             +0.08 / +10.3 / +18.0 ps  +7.7 / +17.8 / +24.7 ps
+setup slack SS                      -3.0 ps                   -8.2 ps
+standard-cell area                  9,003 um2                 8,676 um2
+==================================  ========================  ========================
 
 Every hold cell of R6 is an HB4xp67. The insertion delay is unchanged: the
 SRAM clocks and the wire model changed the balance, not the depth of the
@@ -334,18 +333,17 @@ with ``--record`` renewed the file:
 
 The following table gives the items of the closure before and after.
 
-=======================================  ==============  ==============  ==============
-Figure                                   R3 / R3E        R6              R6E
-=======================================  ==============  ==============  ==============
-setup slack SS                           -3.0 / +2.0 ps  -8.2 ps         +5.3 ps
-hold slack FF / TT / SS (ps)             +0.08 / +10.3   +7.7 / +17.8    +7.7 / +17.8
-                                         / +18.0         / +24.7         / +24.7
-port skew at SS (clocks check)           53.8 ps, 3 over 58.5 ps, 2 over 44.0 ps, none
-scan ports without a port buffer         1               0               0
-``clk`` skew                             143.3 ps        129.2 ps        129.2 ps
-hold cells                               9,621           4,050           4,050
-ECO cells added / resized                0 / 8           n/a             4 / 4
-=======================================  ==============  ==============  ==============
+================================  ========================  =======================  =======================
+Figure                            R3 / R3E                  R6                       R6E
+================================  ========================  =======================  =======================
+setup slack SS                    -3.0 / +2.0 ps            -8.2 ps                  +5.3 ps
+hold slack FF / TT / SS           +0.08 / +10.3 / +18.0 ps  +7.7 / +17.8 / +24.7 ps  +7.7 / +17.8 / +24.7 ps
+port skew at SS (clocks check)    53.8 ps, 3 over           58.5 ps, 2 over          44.0 ps, none
+scan ports without a port buffer  1                         0                        0
+``clk`` skew                      143.3 ps                  129.2 ps                 129.2 ps
+hold cells                        9,621                     4,050                    4,050
+ECO cells added / resized         0 / 8                     n/a                      4 / 4
+================================  ========================  =======================  =======================
 
 Port skew by interface group at SS (``scripts/port_skew.tcl`` on the sign-off
 SPEF, worst register arrival minus the ``clk`` mean, registers over 50 ps in

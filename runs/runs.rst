@@ -49,12 +49,20 @@ R10   72aadb4   clock tree   3      +11.8     0.0       +16.0      n/a       n/a
 R10   72aadb4   glob. route  3      +0.2      0.0       +16.0      0         n/a  n/a         release-1.1.rst
 R10   72aadb4   det. route   3      -11.5     -12.8     -1.0       0         0    8,116       release-1.1.rst
 R10E  72aadb4   ECO          3      +8.3      0.0       +5.2       0         0    8,116       release-1.1.rst
+R12   b66fec9   placement    3      +1.6      0.0       -12.4      n/a       n/a  7,846       release-1.1.rst
+R12   b66fec9   clock tree   3      +14.7     0.0       +16.0      n/a       n/a  n/a         release-1.1.rst
+R12   b66fec9   glob. route  3      +15.0     0.0       +16.0      0         n/a  n/a         release-1.1.rst
+R12   b66fec9   det. route   3      +2.2      0.0       +12.1      0         0    8,120       release-1.1.rst
+R12E  cc4733d   ECO          3      +2.2      0.0       +2.2       0         0    8,120       release-1.1.rst
 ====  ========  ===========  =====  ========  ========  =========  ========  ===  ==========  =================
 
-The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9 and
-R10E give the sign-off figures (``signoff run`` with extracted parasitics, slow
-corner for setup and fast corner for hold, both modes). The routed row of R10
-gives the ECO stage's own extraction of the routed database before the ECO.
+The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
+R10E and R12E give the sign-off figures (``signoff run`` with extracted parasitics, slow
+corner for setup and fast corner for hold, both modes). The routed rows of R10
+and R12 give the ECO stage's own extraction of the routed database before the
+ECO; on R12 sign-off found a hold miss of 2.1 ps at SS on ``scan_in[10]`` that
+this extraction did not show (release 1.1 record, section 6), and R12E mended
+it.
 K10 ran the tree scripts of a working copy on 15d2b81 (marked \*) on the
 placed database of R9.
 

@@ -13,12 +13,12 @@ Configuration and tables load through a 32-bit AHB-Lite slave on its own clock.
 The block `dpe` is one flat ASAP7 block at 1.0 GHz with eight SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-9.png" alt="Routed layout of run R9" width="440"> <img src="runs/units-9.png" alt="Cells of run R9 coloured by top-level unit, with the SRAM macros and the pins by edge" width="440">
+<img src="runs/route-12.png" alt="Routed layout of run R12E" width="440"> <img src="runs/clock-12.png" alt="Clock trees of run R12E over the floorplan" width="440">
 
-The routed layout of R9, the release build of 1.0.1 (left, `make picture`),
-and the same layout with its cells coloured by top-level unit, its SRAM macros
-outlined and named and its pins grouped by edge (right, `make
-picture-units`).
+The routed layout of R12E, the release build of 1.1 (left, `make picture`),
+and its clock trees over the floorplan (right, `make picture-clock`): the
+`clk` trunk from the pin through a centre buffer to four hubs, the 27 clock
+gates at the centres of their registers, and the leaf trees below them.
 
 The design is specified in *Hipped-DPE depth engine: specification*, its ports
 and registers in *Hipped-DPE depth engine: interface*, its hook-up to the SoC
@@ -30,27 +30,25 @@ hand-off views.
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/dpe.toml --record` on run R6E ends in `SIGNOFF PASS` (29 checks pass; antenna, rebuilt view, levels and faults do not apply, and the record check does not judge a `--record` run). The RTL is frozen at commit 04c73a9. Run R6 builds the block from
-an empty build folder at commit 46e34a9 to GDS with no router violation, and
-its routed ECO R6E (commit f72d5f7) gives the two scan-end registers that were
-clocked 58.5 and 55.4 ps early two clock buffers each and repairs setup by
-threshold voltage and size (4 cells), then routes the 21 changed nets on the
-routed database with every other wire kept, clean in one round of 19 minutes
-(record `runs/route-4.rst`, section 7). S6E is the full `signoff run
-signoff/dpe.toml` on R6E, with `signoff/pending` empty. The project's own
-checks pass on R6E: scan shift through all 16 chains, the four-state reset,
-latency, fanout with the clone list, Vt mix, and the floorplan and scan check
-of R6's placement.
+Release 1.1 is **signed off**. Its build R12 ran `make signoff` as one command
+from a clean clone of commit b66fec9 with an empty build folder and an empty
+`HOME`, at the Makefile's 8 threads. It met setup at SS on the routed,
+extracted database before any ECO (+2.2 ps). Its sign-off found a hold miss of
+2.1 ps at SS on `scan_in[10]` that the ECO had not seen, and refused the
+frozen check of an ECO that made no edit. Commits cc4733d (the ECO reads the
+constraints between two reads of the parasitics, as sign-off does) and
+14257c1 (the frozen check starts from the routed database) fix both. The ECO
+of cc4733d on R12's routed database, run R12E, added one hold buffer, and
+`signoff run signoff/dpe.toml --release` on R12E at commit fd0b117 ends in
+`SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` (record `runs/release-1.1.rst`, sections 6 and 7). The stages
+after the ECO ran one by one on R12's build folder, whose synthesis and
+placement results a mistaken `make` call had removed (section 6 of the
+record), so `make signoff` from the release commit as one command was not run.
 
-Release 1.0.1 is commit a5c82d4, built as run R9: `make signoff` and then
-`make views`, each as one command, from a clean clone of that commit with an
-empty build folder and an empty `HOME`, at the Makefile's 8 threads. `make
-signoff` took 1 h 38 min and ended in `SIGNOFF PASS dpe: 30 passed` with every
-own check passing; `make views` took 23 min and every read-back and
-comparison passed; `signoff run signoff/dpe.toml --release` on that build
-ended in `SIGNOFF PASS`. R9 repeats every sign-off figure of R6E to its last
-digit, as did R8, the same one-command rebuild of commit d5a634d (record
-`runs/release-1.0.1.rst`, sections 2 and 6).
+Release 1.1 keeps the function, the RTL, the outline, the pins and the macros
+of 1.0.1. It builds the `clk` tree from the floorplan, gives eight adders a
+lane carry trees of cells, and makes the netlists independent of the checkout
+folder.
 
 ## Releases
 
@@ -61,6 +59,7 @@ views`. The releases are listed in the following table.
 |---|---|---|---|---|
 | 1.0 | 480404d | R6E (flow at 46e34a9, ECO at f72d5f7) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | first release: block signed off at 1.0 GHz, hand-off views, integration notes |
 | 1.0.1 | a5c82d4 | R9 (`make signoff` and `make views` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | design unchanged; early and late Liberty models at each corner, never optimistic against flat timing; every GDS layer named or listed; ECO route in one procedure; unit-coloured layout picture |
+| 1.1 | fd0b117 | R12 (`make signoff` from a clean checkout of b66fec9) and R12E (ECO of cc4733d, sign-off and `make views` stage by stage on R12's routed database) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `clk` tree designed from the floorplan (mean arrival 364.2 to 259.1 ps at SS), carry trees of cells on eight adders a lane, setup met before the ECO, 1,194 hold cells, logic power 16.07 mW, netlists independent of the checkout folder. The insertion delay falls by about 105 ps, so an SoC tree balanced to 1.0.1 must be balanced again (integration notes, section 3.1) |
 
 ## RTL freeze
 
@@ -72,66 +71,84 @@ test. From the freeze on, coverage runs in CI with the bench and the mutants.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. R6 is the
-flow at commit 46e34a9 from an empty build folder to GDS, R6E its routed ECO
-at commit f72d5f7, and S6E the full `signoff run` with extracted parasitics on
-R6E (configuration of commit 0612ab9). R9 is the release build of 1.0.1 at
-commit a5c82d4 from a clean checkout, which repeats every sign-off figure of
-R6E. R3 is the earlier closing run, given where a target compares with it. The latency, reset and bench figures come
-from commit d766bb0, whose RTL is that of 04c73a9.
+Each figure names the run that made it and the commit of that run. R12 is the
+flow at commit b66fec9 from a clean checkout to the routed database, R12E the
+ECO of commit cc4733d on it, and S12E the full `signoff run --record` on R12E
+at commit 14257c1 (configuration of the release commit but for the record
+file). R9 is the release build of 1.0.1 at commit a5c82d4, given where a target
+compares with it. The latency, reset and bench figures come from commit
+d766bb0, whose RTL is that of 04c73a9 and unchanged since.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | every bench run passes on the RTL and on the synthesized and routed netlists | S6E bench and gatesim, R6E | met |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +5.3 ps at SS, +230.6 ps at TT (R6 before the ECO: -8.2 ps at SS) | S6E slack, R6E | met |
-| Hold | SS and FF, 8 ps uncertainty | +7.7 ps at FF, +17.8 ps at TT, +24.7 ps at SS (R3: +0.08, +10.3, +18.0) | S6E slack, R6E | met |
-| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S6E crossings, R6E | met |
-| Modes | `func` and `shift` | both timed; shift setup slack 7.42 ns, hold as in func | S6E slack, R6E | met |
-| Clock tree | port registers within 50 ps of the mean arrival | 44.0 ps at SS, none of 262 over (R6 before the ECO: 58.5 ps, 2 over); skew 129.2 ps, insertion 364.2 ps at SS, worst clock slew 55.1 ps at TT | S6E clocks, R6E | met |
-| Hold cells | fewer than half of R3's 9,621 | 4,050 HB4xp67 (42%) | R6 routed netlist | met |
-| Outline | 1.5:1 at 56%, frozen at RTL freeze | die 187.326 x 125.280 um (23,468.2 um2), 55.69% at the floorplan | S6E goals, R6 | met |
-| Layers | signals on M1 to M7 | routed on M2 to M7 | S6E routing, R6E | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S6E drc, lvs, routing, R6E | met |
-| Port buffers | a buffer at each switching port | every port, `scan_in[6]` included | S6E electrical, R6E | met |
-| ECO scope | sizes and buffers only, cells in place | 4 clock buffers, 3 threshold-voltage swaps, 1 size; logic, placement, pins and outline frozen | S6E frozen, R6E | met |
-| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S6E ir, R6E | met (estimate) |
-| Power | not bounded | 71.1 mW on the workload, 51.7 mW of it the SRAM estimates | S6E power, R6E | recorded |
-| Vt mix | SLVT at most 32% | 3.19% of 59,331 cells | `make vt-mix` on R6E | met |
-| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 113 clones from placed timing (`runs/fanout.txt`, `runs/clones.txt`) | `make fanout` on R6E, S6E electrical | met |
+| Function | bit-exact to the reference model | every bench run passes on the RTL and on the synthesized and routed netlists | S12E bench and gatesim, R12E | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +2.2 ps at SS, +213.0 ps at TT | S12E slack, R12E | met |
+| Setup before the ECO | met at SS on the routed, extracted database | +2.2 ps (R9: -8.2 ps); worst path a compare in the unwrap unit, no lane sum | ECO stage extraction, R12, b66fec9 | met |
+| Hold | SS and FF, 8 ps uncertainty | +2.2 ps at FF, +8.9 ps at TT, +5.3 ps at SS | S12E slack, R12E | met |
+| AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S12E crossings, R12E | met |
+| Modes | `func` and `shift` | both timed; shift setup slack 7.47 ns, hold as in func | S12E slack, R12E | met |
+| Clock insertion | mean `clk` register arrival at most 270 ps at SS | 259.1 ps at SS, 202.1 ps at TT, 171.5 ps at FF (R9: 364.2, 269.4, 217.8) | `make clock-report` and S12E clocks, R12E | met |
+| Port registers | within 50 ps of the mean arrival | 27.1 ps at SS, none over (R9: 44.0 ps); skew 72.1 ps (R9: 129.2), worst clock slew 52.4 ps at TT | S12E clocks, R12E | met |
+| Hold cells | at most 2,000, hold margin 16 ps kept | 1,194 (R9: 4,050); margin checked again on R9 (99.9% of inputs within 11.7 ps) | `make clock-report`, R12E | met |
+| Logic power | at least 10% below R9's 19.4 mW | 16.07 mW (17.3% below), of 67.7 mW on the workload with 51.7 mW of SRAM estimates; clock network 3.95 mW, 24.6% of the logic (R9: 6.9 mW, 35.4%) | S12E power, `make clock-report`, R12E | met |
+| Outline | frozen at RTL freeze, starting utilization at most 56.5% | die 187.326 x 125.280 um, 56.08% at the floorplan (R9: 55.69%) | R12 floorplan | met |
+| Layers | signals on M1 to M7 | routed on M2 to M7 | S12E routing, R12E | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S12E drc, lvs, routing, R12E | met |
+| Port buffers | a buffer at each switching port | every port | S12E electrical, R12E | met |
+| ECO scope | sizes and buffers only, cells in place | 1 hold buffer added; nothing moved, removed or resized | S12E frozen, R12E | met |
+| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S12E ir, R12E | met (estimate) |
+| Vt mix | SLVT at most 32% | SLVT 1.84% of 56,008 cells (RVT 12.96%, most of them the scan flops of section 2.4 of the specification) | `make vt-mix` on R12E | met |
+| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 118 clones of 96 flops from placed timing | `make fanout` on R12E | met |
 | Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` (`runs/latency.txt`), d766bb0 | met |
 | Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `make latency`, d766bb0 | met |
-| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S6E bench | met |
+| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S12E bench | met |
 | Frame clear | 512 x 424 within 1 ms | 0.870 ms to the last point | `make latency`, d766bb0 | met |
-| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R6E | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 518 or 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R12E | met |
 | Reset | no control output unknown after reset | none unknown | `make reset-x`, d766bb0 | met |
-| Floorplan | pin sides, keep-outs, macro orientation, chains, layers | all pass | `scripts/check_floorplan.tcl` on R6 placement | met |
-| Size | about 50,000 placed cells | 54,054 placed before the tree, 59,396 routed | R6 placement, S6E | recorded |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S6E mutants | met |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S6E coverage | met |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass; 22 of 24,520 RTL compare points rest on 20,000 random cycles | S6E equiv and rtl, R6E | met |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; early and late Liberty models at each corner 0.7 to 1.3 ps pessimistic of flat timing and never optimistic (release 1.0 models, same comparison: up to 72.3 ps optimistic); every GDS layer named or listed | `make views` in R9, a5c82d4 (`runs/release-1.0.1.rst`) | met |
-| Rebuild | `make signoff` and `make views` from a clean checkout | both as one command; every sign-off figure of R6E repeated to its last digit | R9, a5c82d4 | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks pass with `--release` (29 with `--record` in S6E) | `signoff run`, R9, a5c82d4 | met |
+| Floorplan | pin sides, keep-outs, macro orientation, chains, layers | all pass | `scripts/check_floorplan.tcl` on R12's placement, rebuilt from the same inputs (record section 6) | met |
+| Size | about 50,000 placed cells | 54,204 placed before the tree, 56,103 routed (R9: 54,054 and 59,396) | R12 placement, S12E | recorded |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S12E mutants | met |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S12E coverage | met |
+| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass | S12E equiv and rtl, R12E | met |
+| Carry trees | equal to the stock adders | 67 modules proved (`make carry-equiv`) | CI, b66fec9 | met |
+| Netlist names | no path in any name; two folders give equal netlists | equal byte for byte at commit 72aadb4 (before: 720 lines differ) | record `runs/release-1.1.rst`, section 4 | met |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; models -1.5 to -0.7 ps (slow) and -1.3 to -0.8 ps (fast) against flat timing, never optimistic; four conditions off the sweep (`make views-probes`) -3.6 to -0.0 ps | `make views` on R12E, fd0b117 | met |
+| Rebuild | `make signoff` and `make views` from a clean checkout | R12 as one command to the routed database; R12E's ECO, sign-off and views stage by stage | R12, R12E | not met as one command |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `signoff run --release`, R12E, fd0b117 | met |
 
 ## Open items and known weaknesses
 
-- The lane candidate sums stay the worst setup paths at global route (-28.6 ps
-  before repair in R6). Their carry is an 18-cell ripple that ABC's area
-  recovery makes from the flow's prefix tree, since its speed script drops
-  the clock period. A carry tree built from cells (run R7) took 17 ps of the
-  loss but 7.9% more area and a starting utilization of 60.1%, and is not used
-  (record `runs/carry-trial.rst`; `DPE_CARRY_CELLS=1` repeats it). Setup at
-  sign-off rests on the routed ECO's 4 cell changes (+5.3 ps).
-- The insertion delay of the `clk` tree is 364 ps at SS, as in R3; the SRAM
-  clocks and the wire model changed its balance, not its depth.
+- The tree stage balances the branches on its own estimate, whose clock wire
+  model (31.9 ohm/um, fitted to R3's leaf wires) overstates the long trunk
+  wires. The balance of every branch raised the mean arrival by 9 ps there and
+  by 62 ps at sign-off (R10: 197.1 ps with only the free branches balanced;
+  R12E: 259.1 ps). The mean still meets its target, but part of the insertion
+  delay pays for skew that the estimate invented. The clock power was not
+  measured on R10, whose sign-off stopped on its netlist.
+- 7,301 scan flops are RVT, so that a hop from QN to the next SI covers its
+  hold without a delay cell. They were chosen by 60 ps of setup slack at the
+  tree stage; the repair after global route turns back any that a path needs.
+- The trunk nets (root, centre, hubs) carry no non-default rule, and the
+  three late gates hang from the centre net by long wires.
+- The worst setup path before the ECO of R10 ran through a 16-stage MAJ compare
+  in the unwrap unit (`lower_q`), which keeps the stock map; R12 met setup
+  with the 15 ps margin of the repair after global route instead.
+- The release build is not one `make signoff` from the release commit: R12 ran
+  from b66fec9 as one command to the routed database, and the ECO of cc4733d,
+  sign-off and views ran stage by stage on its build folder after a mistaken
+  `make` call from another clone had removed its synthesis and placement
+  results (record `runs/release-1.1.rst`, section 6). The flow inputs of the
+  release commit equal b66fec9's but for the ECO's constraint reading.
+- The make targets of the flow key the synthesis stage on the content of its
+  inputs, the absolute paths of the RTL included, so a clone in another folder
+  resynthesizes a build folder made by another clone, and the SDC that
+  synthesis writes can list its derates in another order, which starts the
+  floorplan and placement again.
 - The routed ECO takes the tree's non-default rule off every net for its
   detailed route, because with it the router ended each round on spacing
-  violations of the kept clock wires. The 21 routed nets hold the LEF's
-  spacing, which sign-off checks; the double spacing of the clock roots is
+  violations of the kept clock wires. The nets that an ECO routes hold the
+  LEF's spacing, which sign-off checks; the double spacing of the clock roots is
   kept only where their wires were not touched.
-- The make targets of the flow key each stage on the content of its inputs,
-  but the SDC that synthesis writes can list its derates in another order, so
-  a rerun of synthesis can start the floorplan and placement again.
 - Mutant 15 (the reset value of one bit of the divider's valid pipe) survives.
   The bit drives only the divider's clock-gate enable, so it adds a clock edge
   or two after reset while the divider holds no pixel. The specification
@@ -141,15 +158,10 @@ from commit d766bb0, whose RTL is that of 04c73a9.
   found no difference in the valid outputs but did not finish, so this rests
   on reasoning, not on a proof.
 - The Liberty models are checked by `make views` against flat timing at the
-  driving cell and load of the block's constraints only. Between their sweep
-  points the tables interpolate; four conditions off the points, compared by
-  hand, stayed 0.2 to 3.7 ps pessimistic, and no other was compared. The
-  models carry no arc for the scan and reset ports, which the SoC times flat
-  or by bounds (integration notes, section 8.4).
-- Yosys names 60 wires after the path of a function in `rtl/dpe_lane.v`, the
-  checkout folder included, so the netlists and GDS of builds in different
-  folders differ in those names and are not equal byte for byte (record
-  `runs/release-1.0.1.rst`, section 6).
+  driving cell and load of the block's constraints, and by `make
+  views-probes` at four conditions off the sweep; no other condition was
+  compared. The models carry no arc for the scan and reset ports, which the SoC
+  times flat or by bounds (integration notes, section 8.4).
 - Every power, IR-drop and SRAM timing figure rests on the fakeram abstracts'
   typical-only views and is an estimate.
 
@@ -173,7 +185,7 @@ This runs the model self-check, the vector check, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, and the fanout and Vt checks. From a
-clean clone of commit a5c82d4 with an empty `HOME` it passed in 12 min.
+clean clone of commit b66fec9 with an empty `HOME` it passed in 12 min 47 s.
 
 ## Make targets
 
