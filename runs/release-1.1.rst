@@ -310,15 +310,100 @@ The reference arrivals of the hand-off SDC fell with the tree: ``clk`` late
 arrival 281.0 ps at slow and 184.9 ps at fast, against 393.8 and 235.4 ps in
 release 1.0.1.
 
-9 Not run and open
-==================
+9 Release build R13
+===================
 
-- ``make signoff`` as one command from the release commit was not run: R12
-  ran as one command from b66fec9 to the routed database, and the ECO,
-  sign-off, own checks and views of R12E ran stage by stage (section 6). The
-  placement for the floorplan check was rebuilt in another folder from R12's
-  floorplan and gave the same summary as R12's own placement report (54,204
-  cells, 7,846.4 um2, setup +1.6 ps).
+R13 ran ``make signoff`` as one command from a clean clone of commit 77eed84,
+whose build folder was a link to an empty folder, at the Makefile's 8 threads,
+and then ``make views``, ``make views-probes`` and ``signoff run
+signoff/dpe.toml --release`` with its own ``--out``. Commit 77eed84 differs
+from fd0b117 only in the README, the integration notes, the run records and
+the pictures. A rebuild of release 1.0.1 (R9R, below) ran beside R13 on the
+same 15 cores, with 8 flow threads of its own, so the detailed route took
+1 h 18 min against R12's 43 min 30 s, and the two ECO routes of 12 threads each
+overlapped. The stages of R13 are listed in the following table.
+
+=====================================  =================================
+Stage                                  R13
+=====================================  =================================
+synthesis                              2 min 50 s (Yosys), 55,289 cells
+floorplan                              56.08% starting utilization
+placement                              54,204 cells, 7,846.4 um2,
+                                       setup +1.6 ps
+tree, setup after repair               +14.7 ps, hold +16.0 ps
+global route, setup before repair      -37.5 ps (``u_filter.far_d``)
+global route, setup after repair       +15.0 ps, 358 resized, 9 buffers,
+                                       no overflow
+detailed route                         1 h 18 min, 307,205 um, no
+                                       violation
+routed, before the ECO (extracted)     setup +2.2 ps, hold +12.1 ps
+ECO                                    hold -1.7 ps at the scan input of
+                                       ``g_lane[0].u_lane.u1_e[10]``,
+                                       one HB cell; route clean in one
+                                       round; 26 min
+sign-off within ``make signoff``       ``SIGNOFF PASS dpe: 30 passed;
+                                       not applicable: antenna, rebuilt,
+                                       levels, faults``, 22 min
+own checks                             reset, latency, clone list,
+                                       fanout, Vt mix, scan shift,
+                                       floorplan, clock report and port
+                                       skew pass
+``make signoff`` in all                3 h 0 min 37 s
+``make views``                         46 min 12 s, every read-back and
+                                       both comparisons pass
+``make views-probes``                  5 min 13 s, all four comparisons
+                                       pass
+``signoff run --release``              33 min 11 s, ``SIGNOFF PASS dpe:
+                                       30 passed; not applicable:
+                                       antenna, rebuilt, levels,
+                                       faults``
+=====================================  =================================
+
+R13 repeats R12 and R12E. Every figure in the report of R13's sign-off that
+``runs/signoff.csv`` records equals R12E's to the digits printed, and the
+setup and hold slacks of every mode and corner, the clock arrivals, the skew,
+the port skew, the clock slew, the power and the IR drop give the figures of
+section 7 and of the README's targets table. ``make clock-report`` printed the
+same lines as on R12E (``clk`` mean 259.1 ps, 591 clock cells, 1,194 hold
+cells, logic 16.069 mW, clock network 3.949 mW). The layout and clock-tree
+pictures of R13 (``runs/route-13.png``, ``runs/clock-13.png``) equal R12E's in
+every pixel (ImageMagick ``compare -metric AE``: 0); their PNG files differ
+only in their metadata.
+
+A synthesis of commit 77eed84 with ``make synth`` in another clone and build
+folder (``/var/tmp/names-r/dpe``) wrote a ``1_2_yosys.v`` equal byte for byte
+to R13's (``cmp``), so the netlists stay independent of the folder at the
+release commit. The two ``1_synth.sdc`` files differ: the early and late cell
+derates of ``fakeram_256x128`` stand at lines 913 and 914 in one and at 915
+and 916 in the other, the same constraints in another order (section 10).
+
+``make views`` on R13 wrote every view and passed every read-back. The models
+against flat timing, model slack minus flat slack over every functional arc,
+came out at -1.5 to -0.7 ps at slow and -1.3 to -0.8 ps at fast, as on R12E
+(section 8), and the reference arrivals of the hand-off SDC are again 281.0 ps
+at slow and 184.9 ps at fast. ``make views-probes`` passed at the four
+conditions off the sweep with the ranges of section 8: -2.1 to -0.4 ps (slow,
+``BUFx12``), -3.6 to -0.8 ps (slow, ``HB2xp67``), -2.0 to -0.0 ps (slow, 30 fF)
+and -1.8 to -0.1 ps (fast, ``BUFx12`` with 30 fF).
+
+Release 1.0.1 was built again as run R9R from a clean clone of its commit
+a5c82d4, with ``make signoff`` and then ``make views``, beside R13. ``make
+signoff`` took 3 h 24 min 55 s and ended in ``SIGNOFF PASS dpe: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`` with every own check passing,
+and every figure of a5c82d4's ``runs/signoff.csv`` came out again to the
+digits printed (setup +5.32 ps, hold +7.65 ps, 71.1 mW, 8,676.1 um2).
+``make views`` passed every read-back and both comparisons in 55 min 47 s.
+So release 1.0.1 still builds from its commit with the tools of this machine.
+A rebuild of release 1.0 from a clean clone of its commit 480404d (run R6R)
+was started at 17:14 UTC, while R13 and R9R ran their sign-off, and had not
+ended at the commit of this record.
+
+10 Not run and open
+===================
+
+- R12E's ECO, sign-off, own checks and views ran stage by stage on R12's
+  build folder (section 6). R13 (section 9) ran them from a clean checkout in
+  one ``make signoff`` and gave the same figures.
 - The tree stage's estimate decided the balance of the branches, and it cost
   62 ps of mean arrival at sign-off against R10 for the 9 ps it showed. A
   balance judged on extracted timing, or a wire model fitted to the new trunk,
@@ -328,3 +413,7 @@ release 1.0.1.
 - The ECO's hold check was wrong in every earlier release in the same way
   (constraints read before the parasitics); R6E and R9 met hold at sign-off,
   so it did not show there.
+- The synthesis stage writes the cell derates of the SRAM abstracts into its
+  SDC in an order that can change from one folder to another (section 9), and
+  the flow's stage sums hold the absolute paths of the RTL, so a clone in
+  another folder rebuilds from synthesis. The netlist itself does not change.
