@@ -394,9 +394,24 @@ and every figure of a5c82d4's ``runs/signoff.csv`` came out again to the
 digits printed (setup +5.32 ps, hold +7.65 ps, 71.1 mW, 8,676.1 um2).
 ``make views`` passed every read-back and both comparisons in 55 min 47 s.
 So release 1.0.1 still builds from its commit with the tools of this machine.
-A rebuild of release 1.0 from a clean clone of its commit 480404d (run R6R)
-was started at 17:14 UTC, while R13 and R9R ran their sign-off, and had not
-ended at the commit of this record.
+Release 1.0 was built again as run R6R from a clean clone of its commit
+480404d, with ``make signoff`` and then ``make views``. A first start beside
+R13 and R9R was cut off in detailed route and did not end; the second ran
+alone on the machine, at the Makefile's 8 threads, but for the first 12
+minutes, in which CI ran beside it. ``make signoff`` took 1 h 34 min 52 s
+(peak 21.2 GB) and ended in ``SIGNOFF PASS dpe: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`` with every own check passing, and every
+figure of 480404d's ``runs/signoff.csv`` came out again to the digits printed
+(setup +5.32 ps, hold +7.651 ps, 71.1031 mW, 8,676.15 um2, 313,731 um).
+``make views`` passed every read-back and both comparisons in 6 min 49 s,
+with the model-minus-flat ranges of the record of the 1.0 views
+(``runs/views-6.rst``), such as -38.7 to -29.4 ps on the stream hold at slow
+and +0.2 to +57.3 ps on the early clock-to-output of the AHB outputs. These
+are the comparisons of release 1.0, under which the models were later found
+optimistic (record of release 1.0.1); the rebuild shows that the release
+builds again as released, not that its models are bounded. So releases 1.0
+and 1.0.1 both still build from their commits with the tools of this
+machine.
 
 10 Not run and open
 ===================

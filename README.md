@@ -70,8 +70,11 @@ was built again from a clean clone of a5c82d4 as run R9R beside R13: `make
 signoff` passed with `SIGNOFF PASS` and every own check, gave every figure of
 its `runs/signoff.csv` to the digits printed, and `make views` passed
 (record `runs/release-1.1.rst`, section 9).
-A rebuild of release 1.0 from a clean clone of 480404d (run R6R) was started
-after them and had not ended at this commit.
+Release 1.0 was built again from a clean clone of 480404d as run R6R after
+them: `make signoff` passed with `SIGNOFF PASS` and every own check, gave
+every figure of its `runs/signoff.csv` to the digits printed, and `make views`
+passed with the model comparisons of its own record `runs/views-6.rst`
+(record `runs/release-1.1.rst`, section 9).
 
 ## RTL freeze
 
@@ -194,7 +197,8 @@ This runs the model self-check, the vector check, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, and the fanout and Vt checks. From a
-clean clone of commit b66fec9 with an empty `HOME` it passed in 12 min 47 s.
+clean clone of commit 7905b9a with an empty `HOME` it passed in 12 min 8 s,
+with a flow run beside it.
 
 ## Make targets
 
