@@ -17,14 +17,16 @@ checkout to the routed database with no router violation and meets setup
 before any ECO. Its routed ECO R12E adds one hold buffer on the path from
 ``scan_in[10]``, with every other cell and wire in place. S12E is the full
 sign-off of R12E with extracted parasitics. Every figure in this document names
-its source: S12E, R12, or the views of R12E. The main figures of S12E are
-listed in the following table, with those of release 1.0.1 (S6E, R9).
+its source: S12E, R12, or the views of R12E.
+
 Run R13, the release build of 1.1, rebuilt the block from a clean checkout
-with ``make signoff`` as one command and wrote the views with ``make views``;
-the figures of the following table, the clock arrivals and port register
+with ``make signoff`` as one command and wrote the views with ``make views``.
+The figures of the following table, the clock arrivals and port register
 arrivals of section 3.1, the reference arrivals of section 8.3 and the model
 comparisons of the views came out as on R12E, to the last digit printed. The
 other figures of this document are R12E's and were not taken again from R13.
+The main figures of S12E are listed in the following table, with those of
+release 1.0.1 (S6E, R9).
 
 =================================  ====================================  ======================================
 Figure                             S12E                                  Release 1.0.1

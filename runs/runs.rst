@@ -66,10 +66,10 @@ R6R   480404d   ECO          3      +5.3      0.0       +7.7       0         0  
 The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
 R10E, R12E, R13, R9R and R6R give the sign-off figures (``signoff run`` with
 extracted parasitics, slow corner for setup and fast corner for hold, both
-modes). The routed rows of R10, R12 and R13 give the ECO stage's own extraction of the routed database before the
-ECO; on R12 sign-off found a hold miss of 2.1 ps at SS on ``scan_in[10]`` that
-this extraction did not show (release 1.1 record, section 6), and R12E mended
-it.
+modes). The routed rows of R10, R12 and R13 give the ECO stage's own
+extraction of the routed database before the ECO; on R12 sign-off found a hold
+miss of 2.1 ps at SS on ``scan_in[10]`` that this extraction did not show
+(release 1.1 record, section 6), and R12E mended it.
 K10 ran the tree scripts of a working copy on 15d2b81 (marked \*) on the
 placed database of R9.
 
