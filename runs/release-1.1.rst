@@ -413,6 +413,18 @@ builds again as released, not that its models are bounded. So releases 1.0
 and 1.0.1 both still build from their commits with the tools of this
 machine.
 
+Run R14 built commit 77eed84 a second time with ``make signoff`` from a clean
+clone and an empty build folder, alone on the machine at the Makefile's 8
+threads, to write the report excerpts of the release, since R13's build folder
+was no longer at hand. It took 1 h 24 min 55 s (peak 20.9 GB, against 3 h 1 min
+for R13 beside R9R), ended in ``SIGNOFF PASS dpe: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`` with every own check passing, and gave R13's
+figures: setup +2.2 ps, hold +2.2 ps, 67.75 mW, 8,120.33 um2, 307,207 um,
+56,103 cells, ``clk`` mean 259.1 ps, 1,194 hold cells, port skew 27.1 ps. The
+excerpts in ``runs/`` come from its build: ``clock-report.txt`` (``make
+clock-report`` and ``make port-skew``), ``clones.txt`` (``make clone-list``
+again with the run named), ``fanout.txt`` and ``latency.txt``.
+
 10 Not run and open
 ===================
 

@@ -61,10 +61,11 @@ R13   77eed84   det. route   3      +2.2      0.0       +12.1      0         0  
 R13   77eed84   ECO          3      +2.2      0.0       +2.2       0         0    8,120       release-1.1.rst
 R9R   a5c82d4   ECO          3      +5.3      0.0       +7.7       0         0    8,676       release-1.1.rst
 R6R   480404d   ECO          3      +5.3      0.0       +7.7       0         0    8,676       release-1.1.rst
+R14   77eed84   ECO          3      +2.2      0.0       +2.2       0         0    8,120       release-1.1.rst
 ====  ========  ===========  =====  ========  ========  =========  ========  ===  ==========  =================
 
 The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
-R10E, R12E, R13, R9R and R6R give the sign-off figures (``signoff run`` with
+R10E, R12E, R13, R9R, R6R and R14 give the sign-off figures (``signoff run`` with
 extracted parasitics, slow corner for setup and fast corner for hold, both
 modes). The routed rows of R10, R12 and R13 give the ECO stage's own
 extraction of the routed database before the ECO; on R12 sign-off found a hold

@@ -43,7 +43,10 @@ ended in
 (record `runs/release-1.1.rst`, section 9). R13 repeats R12E, the earlier
 build of the release, to the last digit in every figure of the sign-off record
 `runs/signoff.csv` and of the targets table, in the clock report and in the
-layout pictures.
+layout pictures. R14, a second `make signoff` from a clean clone of 77eed84,
+alone on the machine, took 1 h 25 min, repeated R13's figures, and wrote the
+report excerpts in `runs/`: the clock report and port skew, the clone list,
+the fanout and the latency.
 
 Release 1.1 keeps the function, the RTL, the outline, the pins and the macros
 of 1.0.1. It builds the `clk` tree from the floorplan, gives eight adders a
@@ -102,7 +105,7 @@ this table that it measured to the last digit.
 | Hold | SS and FF, 8 ps uncertainty | +2.2 ps at FF, +8.9 ps at TT, +5.3 ps at SS | S13 slack, R13 | met |
 | AHB clock | 400 MHz, asynchronous | 139 crossings, structure proved | S13 crossings, R13 | met |
 | Modes | `func` and `shift` | both timed; shift setup slack 7.47 ns, hold as in func | S13 slack, R13 | met |
-| Clock insertion | mean `clk` register arrival at most 270 ps at SS | 259.1 ps at SS, 202.1 ps at TT, 171.5 ps at FF (R9: 364.2, 269.4, 217.8) | `make clock-report` and S13 clocks, R13 | met |
+| Clock insertion | mean `clk` register arrival at most 270 ps at SS | 259.1 ps at SS, 202.1 ps at TT, 171.5 ps at FF (R9: 364.2, 269.4, 217.8) | `make clock-report` and S13 clocks, R13 (excerpt `runs/clock-report.txt` from R14) | met |
 | Port registers | within 50 ps of the mean arrival | 27.1 ps at SS, none over (R9: 44.0 ps); skew 72.1 ps (R9: 129.2), worst clock slew 52.4 ps at TT | S13 clocks, R13 | met |
 | Hold cells | at most 2,000, hold margin 16 ps kept | 1,194 (R9: 4,050); margin checked again on R9 (99.9% of inputs within 11.7 ps) | `make clock-report`, R13 | met |
 | Logic power | at least 10% below R9's 19.4 mW | 16.07 mW (17.3% below), of 67.7 mW on the workload with 51.7 mW of SRAM estimates; clock network 3.95 mW, 24.6% of the logic (R9: 6.9 mW, 35.4%) | S13 power, `make clock-report`, R13 | met |
@@ -113,8 +116,8 @@ this table that it measured to the last digit.
 | ECO scope | sizes and buffers only, cells in place | 1 hold buffer added; nothing moved, removed or resized | S13 frozen, R13 | met |
 | IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S13 ir, R13 | met (estimate) |
 | Vt mix | SLVT at most 32% | SLVT 1.84% of 56,008 cells (RVT 12.96%, most of them the scan flops of section 2.4 of the specification) | `make vt-mix` on R13 | met |
-| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 118 clones of 96 flops from placed timing | `make fanout` on R13 | met |
-| Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` in `make signoff`, R13 (the figures of the excerpt `runs/latency.txt`, d766bb0) | met |
+| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 118 clones of 96 flops from placed timing | `make fanout` on R13 (excerpts `runs/fanout.txt` and `runs/clones.txt` from R14) | met |
+| Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` in `make signoff`, R13 (excerpt `runs/latency.txt` from R14) | met |
 | Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `make latency` in `make signoff`, R13 | met |
 | Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S13 bench | met |
 | Frame clear | 512 x 424 within 1 ms | 0.870 ms to the last point | `make latency` in `make signoff`, R13 | met |
