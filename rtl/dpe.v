@@ -133,6 +133,19 @@ module dpe #(
   wire          ray_busy;
 
   //----------------------------------------------------------------------------
+  // Stream handshakes in reset
+  //----------------------------------------------------------------------------
+
+  // The unit registers clear through the reset tree, three edges after the
+  // assertion. The synchronizer output rises at the assertion itself, so no
+  // beat is accepted and no point leaves at any edge after it.
+  wire stream_ready;
+  wire point_valid;
+
+  assign s_axis_tready = stream_ready & ~rst_core;
+  assign pt_valid      = point_valid & ~rst_core;
+
+  //----------------------------------------------------------------------------
   // Depth pipeline
   //----------------------------------------------------------------------------
 
@@ -156,7 +169,7 @@ module dpe #(
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tlast     (s_axis_tlast),
     .s_axis_tuser     (s_axis_tuser),
-    .s_axis_tready    (s_axis_tready),
+    .s_axis_tready    (stream_ready),
     .enable           (enable),
     .abort            (abort),
     .width            (width),
@@ -261,7 +274,7 @@ module dpe #(
     .tbl_addr       (tbl_addr),
     .tbl_wdata      (tbl_wdata),
     .tbl_rdata_ray  (tbl_rdata_ray),
-    .pt_valid       (pt_valid),
+    .pt_valid       (point_valid),
     .pt_data        (pt_data),
     .busy           (ray_busy)
   );
@@ -280,8 +293,8 @@ module dpe #(
 
   dpe_ahb u_ahb (
     .hclk       (hclk),
+    .hresetn    (hresetn),
     .rst        (rst_leaf_ahb),
-    .rst_sync   (rst_ahb),
     .core_reset (core_reset_hclk),
     .hsel       (hsel),
     .haddr      (haddr),

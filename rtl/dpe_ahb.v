@@ -5,8 +5,8 @@
 
 module dpe_ahb (
   input  wire        hclk,
+  input  wire        hresetn,
   input  wire        rst,
-  input  wire        rst_sync,
   input  wire        core_reset,
 
   // AHB-Lite
@@ -35,6 +35,9 @@ module dpe_ahb (
   // Reset copy and synchronizer
   //----------------------------------------------------------------------------
 
+  // rst is the leaf register of the AHB reset synchronizer: the one register
+  // that takes the asynchronous assertion for the request and its hold
+  // registers. rst_local follows it by one edge.
   (* keep *) reg [0:0] rst_local;
 
   always @(posedge hclk) begin
@@ -59,9 +62,13 @@ module dpe_ahb (
   reg error_q;
   reg pending;
 
+  // A transfer taken while the slave's own registers are still in reset gets
+  // ERROR. Every term of launch is a register, so the load of the hold
+  // registers and the set of the request are one decision at each edge.
+  wire in_reset       = rst | rst_local[0];
   wire start          = ready_q & hsel & hready & htrans[1];
-  wire bad_transfer   = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | core_reset;
-  wire handshake_idle = ~req & ~ack_sync & ~rst_sync;
+  wire bad_transfer   = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | core_reset | in_reset;
+  wire handshake_idle = ~req & ~ack_sync & ~rst;
   wire launch         = pending & handshake_idle & ~core_reset;
   wire complete       = req & ack_sync;
 
@@ -69,8 +76,11 @@ module dpe_ahb (
   // Response state
   //----------------------------------------------------------------------------
 
+  // The response registers take hresetn itself, released synchronously to
+  // hclk as AHB-Lite requires, so a transfer on the first edge after the
+  // release is answered by them and not by a register still in reset.
   always @(posedge hclk) begin
-    if (rst_local[0]) begin
+    if (~hresetn) begin
       ready_q <= 1'b1;
       error_q <= 1'b0;
     end
@@ -103,13 +113,13 @@ module dpe_ahb (
   end
 
   // A pending request is not abandoned on the core reset level, because the
-  // core answers it with ERROR from its own reset. The synchronizer output
-  // clears the request as well, because the local copy follows two cycles
-  // later and a shorter request leaves less of a stale acknowledge behind.
+  // core answers it with ERROR from its own reset. The leaf register clears
+  // the request one edge ahead of the local copy, and a launch at the edge
+  // where it rises sets the request and loads the hold registers together.
   always @(posedge hclk) begin
-    if (rst_local[0])
+    if (rst | rst_local[0])
       req <= 1'b0;
-    else if (complete | rst_sync)
+    else if (complete)
       req <= 1'b0;
     else if (launch)
       req <= 1'b1;
@@ -129,8 +139,9 @@ module dpe_ahb (
     end
   end
 
-  // The hold registers cross to clk, so they change only while the handshake
-  // is idle, and never in an AHB reset.
+  // The hold registers cross to clk. They load only with the rise of the
+  // request, at an edge where the request and the acknowledge are both low,
+  // and keep their value until the next launch, which no reset causes.
   always @(posedge hclk) begin
     if (launch) begin
       req_addr  <= addr_stage;
@@ -150,8 +161,10 @@ module dpe_ahb (
       rdata_q <= ack_rdata;
   end
 
-  assign hreadyout = ready_q | rst_sync;
-  assign hresp     = error_q & ~rst_sync;
+  // hreadyout is high and hresp low from the assertion of hresetn, as
+  // AHB-Lite requires during reset.
+  assign hreadyout = ready_q | ~hresetn;
+  assign hresp     = error_q & hresetn;
   assign hrdata    = rdata_q;
 
 endmodule

@@ -230,7 +230,6 @@ module dpe_regs #(
   wire write_ok    = access & write_q & ~refuse;
   wire table_go    = access & ~refuse & sel_table & (~write_q | top_part);
   wire table_stage = write_ok & sel_table & ~top_part;
-  wire table_read  = access & ~refuse & sel_table & ~write_q;
 
   //----------------------------------------------------------------------------
   // Configuration registers
@@ -383,14 +382,17 @@ module dpe_regs #(
     end
   end
 
-  // Table read data is valid 3 cycles after the request and is captured then.
-  reg [3:0] read_delay;
+  // A table access is answered 3 cycles after the request: a read when its
+  // data is valid, a write after the edge at which the SRAM takes it. The
+  // table units' reset copies have the depth of rst_control, so a reset that
+  // cancels the write clears this delay as well, and the access gets ERROR.
+  reg [3:0] table_delay;
 
   always @(posedge clk) begin
     if (rst_control)
-      read_delay <= 4'd0;
+      table_delay <= 4'd0;
     else
-      read_delay <= {read_delay[2:0], table_read};
+      table_delay <= {table_delay[2:0], table_go};
   end
 
   //----------------------------------------------------------------------------
@@ -450,8 +452,8 @@ module dpe_regs #(
       table_read_data = tbl_rdata_wiggle[32 * address[2] +: 32];
   end
 
-  wire register_done = access & ~table_read;
-  wire table_done    = read_delay[3];
+  wire register_done = access & ~table_go;
+  wire table_done    = table_delay[3];
   wire done          = register_done | table_done;
 
   // A response already held for the AHB side is kept through a core reset.
@@ -467,7 +469,7 @@ module dpe_regs #(
       ack_error <= refuse;
     end
     else if (table_done) begin
-      ack_rdata <= table_read_data;
+      ack_rdata <= write_q ? 32'd0 : table_read_data;
       ack_error <= 1'b0;
     end
   end

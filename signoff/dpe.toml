@@ -61,6 +61,13 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 # Clock-domain crossings
 #-------------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.ready_q", "u_ahb.error_q"]
+modes  = ["func"]
+reason = "the AHB response registers take hresetn as a synchronous reset, because AHB-Lite releases it synchronously to hclk and a transfer on the first edge after the release must be answered; its assertion also holds hreadyout high and hresp low at once"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
@@ -80,7 +87,7 @@ reason = "request and acknowledge of the four-phase register handshake, and the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
-reason = "held by the AHB slave while the request is high, read by the core after the synchronized request rises"
+reason = "loaded only at the edge where the request rises, by a load enable made of registers alone, and held until the next launch, which waits for the request and the synchronized acknowledge to be low; read by the core at the rise of the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
