@@ -9,7 +9,7 @@ CONFIG   = signoff/dpe.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all model-test cases cases-check bench mutants coverage early ci \
-        own-checks carry-equiv reset-x latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast views-probes clean-build
+        own-checks carry-equiv reset-x reset-paths latency clone-list fanout vt-mix scan-shift port-skew clock-report picture picture-units picture-clock signoff views views-slow views-fast views-probes clean-build
 
 all: bench
 
@@ -54,6 +54,32 @@ reset-x:
 	  $(wildcard rtl/*.v) $(wildcard rtl/models/*.v) $(ASAP7_SEQ_MODEL) 2> build/reset_x/build.log
 	vvp -n build/reset_x/sim | tee build/reset_x/run.log
 	grep -qx "RESET X PASS" build/reset_x/run.log
+
+#-------------------------------------------------------------------------------
+# Own checks: reset paths into the AHB request registers
+#-------------------------------------------------------------------------------
+# Paths from hresetn and the u_reset_ahb synchronizer to the request and hold
+# registers must pass a flop, in the RTL, the synthesized netlist and the
+# routed database. A level named in RESET_PATHS_LEVELS whose netlist is missing
+# fails; leave the level out to skip it.
+RESET_PATHS_RTL    ?= rtl
+RESET_PATHS_LEVELS ?= rtl synth routed
+RESET_PATHS_LEFS    = $(shell $(FLOW_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
+
+reset-paths:
+	@$(if $(filter rtl,$(RESET_PATHS_LEVELS)),echo "reset-paths: RTL in $(RESET_PATHS_RTL)"; \
+	  $(call own_check,reset_cone,RTL=$(RESET_PATHS_RTL) LIBS="$(FLOW_SLOW_LIBS)" yosys -q -c scripts/reset_cone.tcl), \
+	  echo "reset-paths: RTL not checked")
+	@$(if $(filter synth,$(RESET_PATHS_LEVELS)),echo "reset-paths: netlist $(FLOW_RESULTS)/1_2_yosys.v"; \
+	  test -f $(FLOW_RESULTS)/1_2_yosys.v || { echo "reset-paths: FAIL: no synthesized netlist"; exit 1; }; \
+	  $(call own_check,reset_paths_synth,NETLIST=$(FLOW_RESULTS)/1_2_yosys.v LEFS="$(RESET_PATHS_LEFS)" \
+	    LIBS="$(FLOW_SLOW_LIBS)" $(OPENROAD) -threads 2 scripts/reset_paths.tcl), \
+	  echo "reset-paths: synthesized netlist not checked")
+	@$(if $(filter routed,$(RESET_PATHS_LEVELS)),echo "reset-paths: database $(FLOW_ECO)/6_final.odb"; \
+	  test -f $(FLOW_ECO)/6_final.odb || { echo "reset-paths: FAIL: no routed database"; exit 1; }; \
+	  $(call own_check,reset_paths_routed,DB=$(FLOW_ECO)/6_final.odb LIBS="$(FLOW_SLOW_LIBS)" \
+	    $(OPENROAD) -threads 2 scripts/reset_paths.tcl), \
+	  echo "reset-paths: routed database not checked")
 
 #-------------------------------------------------------------------------------
 # Own checks on the placed or routed database
@@ -111,7 +137,7 @@ vt-mix:
 scan-shift:
 	@$(call own_check,scan_shift,scripts/scan_shift.sh $(CHECK_DB))
 
-own-checks: reset-x latency fanout vt-mix scan-shift
+own-checks: reset-x reset-paths latency fanout vt-mix scan-shift
 
 # The carry trees of synthesis against the stock adder map: a width sweep and
 # the lane with its selected adders, in Yosys
@@ -253,7 +279,10 @@ signoff: eco
 #-------------------------------------------------------------------------------
 # Continuous integration
 #-------------------------------------------------------------------------------
-ci: model-test cases-check mutants coverage latency reset-x carry-equiv place early check-floorplan fanout vt-mix
+# CI stops at placement, so the reset paths are checked in the RTL and the
+# synthesized netlist only.
+ci: RESET_PATHS_LEVELS = rtl synth
+ci: model-test cases-check mutants coverage latency reset-x carry-equiv place reset-paths early check-floorplan fanout vt-mix
 
 clean-build:
 	rm -rf build/flow build/signoff

@@ -66,9 +66,9 @@ checked against the specification as written, before the RTL.
 No.  Failing case                                                 Severity  Fix                                                         Covered by
 ===  ===========================================================  ========  ==========================================================  =============
 12   The forced-on gate and the idle state of the AHB state       serious   Hold registers sit on the free clock, and their load        ``ahb_reset``
-     machine reload the hold registers during an AHB reset while            enable is blocked by the reset synchronizer output and
-     the core executes the request.                                         by a high request or acknowledge (specification,
-                                                                            section 8).
+     machine reload the hold registers during an AHB reset while            enable is blocked by the leaf register of the ``hclk``
+     the core executes the request.                                         reset tree and by a high request or acknowledge
+                                                                            (specification, section 8).
 13   Abort waits for beat 1 of a pixel whose source has stopped,  moderate  Abort lowers ``s_axis_tready`` at once, drops a half        ``abort``
      so the engine stays busy for good.                                     pixel and sends the abort token (specification, section
                                                                             5.2).

@@ -151,8 +151,11 @@ Each reset is asserted asynchronously into a two-flop synchronizer of its own
 domain and released through a register tree, 4 cycles of its own clock in all.
 Because the control flops are reset synchronously, ``rst_n`` and ``hresetn``
 must each be held low for at least 2 cycles of their own clock, with that clock
-running. The assertion is timed from each reset pin to one period of its own
-clock.
+running. ``hresetn`` must also be released synchronously to ``hclk``, as
+AHB-Lite requires, because the slave's response registers take it directly. The
+assertion is timed from each reset pin to one period of its own clock, through
+the synchronizer to ``s_axis_tready`` and ``pt_valid`` and directly to
+``hreadyout`` and ``hresp``.
 ``test_mode`` takes both resets past their synchronizers and must be low in
 functional operation.
 
@@ -162,19 +165,25 @@ A reset of one domain alone has the effects listed in the following table
 ===========  ================================================  ===============================================
 Reset        While asserted and released                       First access after the release
 ===========  ================================================  ===============================================
-``rst_n``    ``s_axis_tready`` and ``pt_valid`` are low until  The engine is disabled (``CTRL.enable`` is 0).
-             4 cycles after the release. Registers and engine  Once ``CTRL.enable`` is written, the input
-             state return to their reset values, and table     discards beats up to the first one with
-             contents are kept. An AHB access that starts or   ``s_axis_tuser`` high. An AHB access in the
-             waits in this time gets ERROR and is not          first cycle after the release gets ERROR while
-             performed. A waiting access is answered only      the release crosses to ``hclk``. The bench of
-             after ``clk`` has sampled the request in reset,   commit d766bb0 requires OKAY again after at
-             so ``clk`` must run.                              most 8 ERROR responses.
-``hresetn``  The core keeps streaming with its configuration.  The first transfer may have its address phase
-             An access in progress is abandoned without a      on the fifth rising edge of ``hclk`` after the
-             response. The core performs it once if its        release. A transfer before that edge completes
-             request had crossed, and otherwise not at all.    with OKAY and has no effect, so the block must
-             ``hreadyout`` is high and ``hresp`` low.          not be selected until then.
+``rst_n``    No beat is accepted and no point leaves at any    The engine is disabled (``CTRL.enable`` is 0).
+             ``clk`` edge after the assertion, and             Once ``CTRL.enable`` is written, the input
+             ``s_axis_tready`` and ``pt_valid`` stay low       discards beats up to the first one with
+             until 4 cycles after the release. Registers and   ``s_axis_tuser`` high. An AHB access in the
+             engine state return to their reset values, and    first cycle after the release gets ERROR while
+             table contents are kept. An AHB access that       the release crosses to ``hclk``, or, where a
+             starts or waits in this time gets ERROR and is    short reset ends before its request reaches
+             not performed, or, where a short reset ends       the core, is performed and gets OKAY. The
+             before its request reaches the core, is           bench of commit d766bb0 requires OKAY again
+             performed after the reset and gets OKAY. A        after at most 8 ERROR responses.
+             waiting access is answered only after ``clk``
+             has sampled the request in reset, so ``clk``
+             must run.
+``hresetn``  The core keeps streaming with its configuration.  A transfer with its address phase on one of
+             An access in progress is abandoned without a      the first 4 rising edges of ``hclk`` after the
+             response. The core performs it once if its        release gets the two-cycle ERROR and changes
+             request had crossed, and otherwise not at all.    nothing. Transfers from the fifth edge on are
+             ``hreadyout`` is high and ``hresp`` low from      performed. An ``IDLE`` transfer gets a
+             the assertion to the release.                     zero-wait OKAY from the first edge on.
 ===========  ================================================  ===============================================
 
 4 Port budgets

@@ -6,9 +6,10 @@ Hipped-DPE depth engine: interface
 =======
 
 The block ``dpe`` has five interfaces. Every output is driven from a flop
-except ``hrdata``, ``hreadyout`` and ``hresp``, which come from flops in the
-``hclk`` domain through one level of selection. The ports are listed in the
-following table.
+except four, which also take a reset as logic so that they change at its
+assertion. ``s_axis_tready`` and ``pt_valid`` are gated by the output of the
+core reset synchronizer, and ``hreadyout`` and ``hresp`` by ``hresetn``. The
+ports are listed in the following table.
 
 =================  =====  =========  ======  ==============================================
 Port               Dir    Width      Clock   Function
@@ -22,8 +23,8 @@ Port               Dir    Width      Clock   Function
 ``s_axis_tready``  out    1          clk     beat accepted when high with ``s_axis_tvalid``
 ``pt_valid``       out    1          clk     point word valid, no back-pressure
 ``pt_data``        out    64         clk     point word (section 3)
-``hclk``           in     1          own     AHB-Lite clock, 400 MHz, asynchronous to ``clk``
-``hresetn``        in     1          async   AHB-Lite reset, active low
+``hclk``           in     1          own     AHB-Lite clock, up to 400 MHz, asynchronous to ``clk``
+``hresetn``        in     1          async   AHB-Lite reset, active low, released synchronously to ``hclk``
 ``hsel``           in     1          hclk    slave select
 ``haddr``          in     16         hclk    byte address
 ``htrans``         in     2          hclk    transfer type
@@ -40,7 +41,10 @@ Port               Dir    Width      Clock   Function
 ``scan_out``       out    16         both    scan chain outputs, low until the chains are stitched
 =================  =====  =========  ======  ==============================================
 
-In functional operation ``scan_en`` and ``test_mode`` must be held low.
+In functional operation ``scan_en`` and ``test_mode`` must be held low. The
+four-phase handshake between the clocks holds at any ``hclk`` frequency up to
+400 MHz. ``hclk`` may stop while no access is in progress and ``hresetn`` is
+not asserted, because the core does not need it.
 
 2 Tap stream
 ============
@@ -112,9 +116,11 @@ Bits       Field            Meaning
 [63:56]    reserved         zero
 =========  ===============  ====================================================
 
-Point (r, c) leaves a fixed number of cycles after pixel (r + 1, c + 1) has been
-accepted, or after the end of the row or frame where that pixel does not exist
-(specification, section 6). ``pt_valid`` has no back-pressure.
+Point (r, c) leaves a fixed number of cycles after pixel (r + 1, c + 1) is
+accepted, and point (r, W - 1) the same number of cycles after pixel (r + 2, 0)
+is accepted. Where that pixel does not exist, the point leaves in its slot of
+the flush after the frame (specification, section 6.2). ``pt_valid`` has no
+back-pressure.
 
 4 Registers
 ===========
@@ -148,7 +154,8 @@ reads the lane count, which is 3 in this build.
 
 ``STATUS.busy`` is high from the first accepted beat of a frame until the last
 point of every accepted pixel has left, including the flush after the frame. It
-is also high during an abort until the abort flush has ended.
+is also high during an abort until the abort flush has ended. A read returns
+``STATUS.busy`` as it stood 2 core cycles before the core performs the read.
 
 5 Table windows
 ===============
@@ -205,11 +212,16 @@ An access gets an ERROR response, and changes nothing, in each of these cases:
 - The address is not mapped, or a read-only register is written.
 - A table is read or written, or a register other than ``CTRL`` and ``STATUS``
   is written, while ``CTRL.enable`` is 1 or ``STATUS.busy`` is 1.
-- The core is in reset or releasing from it (section 5.4).
+- The core is in reset or releasing from it when the request reaches it
+  (section 5.4).
+- The transfer comes in the first 4 ``hclk`` cycles after the release of
+  ``hresetn`` (section 5.4).
 
 Register reads never have side effects. ``CTRL`` and ``STATUS`` can be written at
 any time. Every access is completed with wait states while it crosses to the core
-clock, typically 6 ``hclk`` cycles for a register read. A write that completes
+clock, typically 6 ``hclk`` cycles for a register read. A table access is
+answered 3 core cycles after the core performs it, a read with its data and a
+write once the SRAM has taken the word. A write that completes
 with OKAY returns zero on ``hrdata``. ``IDLE`` and ``BUSY`` transfers get a
 zero-wait OKAY response. An ERROR response takes two cycles, as AHB-Lite requires.
 
@@ -218,8 +230,10 @@ zero-wait OKAY response. An ERROR response takes two cycles, as AHB-Lite require
 
 Setting ``CTRL.enable`` from 0 starts the input, which then discards beats until
 ``s_axis_tuser``. Clearing ``CTRL.enable`` takes effect at the next frame
-boundary: the input stops before the next frame and the engine finishes the
-frame that it has, including its flush. ``STATUS.busy`` then falls.
+boundary, and only if ``CTRL.enable`` is still 0 there, so a clear that is undone
+within the frame has no effect. The input then stops before the next frame and
+the engine finishes the frame that it has, including its flush. ``STATUS.busy``
+then falls.
 
 Writing 1 to ``CTRL.abort`` stops the input at once. A pixel of which only beat 0
 has arrived is dropped. Every accepted pixel completes the depth pipeline. A
@@ -228,8 +242,14 @@ and every other accepted pixel whose point has not left is then emitted in order
 as an aborted point. An aborted point has x, y and z zero, bit 55 set, bits 53 and 54
 set by its position, and bits 48 to 52 clear. The engine then returns to idle,
 ``STATUS.busy`` falls, and the input discards beats until ``s_axis_tuser`` if
-``CTRL.enable`` is still 1. An abort written while the engine is idle has no
-effect other than the discard. A frame error performs the same abort.
+``CTRL.enable`` is still 1. A frame error performs the same abort.
+
+An abort written while the input is off has no effect, and a write that sets
+``CTRL.enable`` from 0 together with ``CTRL.abort`` only starts the input. In
+every other state an abort sends its token even with nothing to flush.
+``s_axis_tready`` is then low and ``STATUS.busy`` is 1 until the token has
+drained, for 44 core cycles at 3 lanes and 43 at 4 lanes, after which the input
+discards beats until ``s_axis_tuser``.
 
 5.4 Resets
 ----------
@@ -239,20 +259,27 @@ A reset of one domain alone has the effects listed in the following table.
 =============  ================================================================================
 Reset          Effect
 =============  ================================================================================
-``rst_n``      ``s_axis_tready`` and ``pt_valid`` low from the assertion until 4 cycles after
-               the release. Every register and the engine state return to reset values; table
-               contents are kept. An access that starts or waits while the core is in reset
-               or release gets ERROR and is not performed. A waiting access is
-               answered once the core clock has sampled the request in reset.
-``hresetn``    The core keeps streaming with its configuration. An access in progress is
+``rst_n``      No beat is accepted and no point leaves at any ``clk`` edge after the
+               assertion, and ``s_axis_tready`` and ``pt_valid`` stay low until 4 cycles
+               after the release. Every register and the engine state return to reset
+               values. Table contents are kept, and the staging register is not reset. An
+               access that starts or waits while the core is in reset or release gets ERROR
+               and is not performed. Where a short reset ends before the request reaches the
+               core, the access is performed after the reset and completes with OKAY. A
+               waiting access is answered once the core clock has sampled the request in
+               reset.
+``hresetn``    The core keeps streaming with its configuration. ``hreadyout`` is high and
+               ``hresp`` low from the assertion to the release. An access in progress is
                abandoned without a response. If its request had reached the core, the core
-               performs it once with its own address and data, otherwise not at all.
-               ``hreadyout`` is high and ``hresp`` low while the AHB side is in reset.
+               performs it once with its own address and data, otherwise not at all. A
+               transfer with its address phase on one of the first 4 rising edges of ``hclk``
+               after the release gets ERROR and changes nothing. Transfers from the fifth
+               edge on are performed.
 =============  ================================================================================
 
 An access that the core performs just before its own reset can be answered with
 ERROR. The register write then has no effect, because the reset clears it, but a
-table write is kept.
+table write is kept. A table write that completes with OKAY is in the table.
 
 6 Outcome of colliding requests
 ===============================
@@ -269,5 +296,6 @@ wiggling, column, ray      pixel reads and AHB table access      AHB access gets
 ``STATUS.frame_error``     W1C write and a new frame error       the new error wins, bit stays 1
 ``CTRL.enable``            AHB write while a frame is running    takes effect at the frame boundary
 staging register           two table writes of lower parts       the later write is kept
-``rst_n`` and AHB access   reset and a pending request           ERROR (section 5.4)
+``rst_n`` and AHB access   reset and a pending request           ERROR, or OKAY once a short reset
+                                                                 has ended (section 5.4)
 =========================  ====================================  =====================================

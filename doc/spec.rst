@@ -73,6 +73,14 @@ machines, handshake flops and configuration registers. Datapath registers have
 no reset. Control flops are reset synchronously, because no ASAP7 scan flop has
 an asynchronous reset.
 
+Two places take a reset as logic, so that it acts at the assertion and not
+three edges later. ``s_axis_tready`` and ``pt_valid`` are gated by the core
+synchronizer output, which rises at the assertion of ``rst_n``. The AHB
+slave's response registers take ``hresetn`` itself as their synchronous reset,
+and ``hreadyout`` and ``hresp`` are forced to OKAY while it is low. AHB-Lite
+releases ``hresetn`` synchronously to ``hclk``, so these registers answer a
+transfer on the first edge after the release (section 8).
+
 The synchronized reset reaches the control flops through a register tree. The
 top level holds one leaf register for each unit, and each unit registers its
 leaf once more into local copies, each of which drives at most 32 flops. Every
@@ -87,18 +95,18 @@ Every clock gate is an ICG cell behind the wrapper ``dpe_clock_gate``. Its
 enable is forced on while the domain's reset is asserted, so that every gated
 register sees a clock edge in reset. Its test enable is driven by ``scan_en``,
 so that gated registers shift. The AHB address, data and direction hold
-registers are the one exception: they are not behind a gate, and their load
-enable is blocked while the ``hclk`` reset is asserted (section 8).
+registers are the one exception. They are not behind a gate, and their load
+enable is made of registers alone (section 8).
 
 2.3 Clock-domain crossings
 --------------------------
 
 Register and table accesses cross from ``hclk`` to ``clk`` by a four-phase
 request and acknowledge handshake. The request and the acknowledge pass through
-two-flop synchronizers (``dpe_sync``). Address, data and direction are held
-stable in ``hclk`` flops while the request is high, and the read data and
-response are held stable in ``clk`` flops while the acknowledge is high, so both
-are qualified crossings. A level that shows the core in reset or in release
+two-flop synchronizers (``dpe_sync``). Address, data and direction load into
+``hclk`` flops at the edge where the request rises and hold until the next
+request, and the read data and response are held stable in ``clk`` flops while
+the acknowledge is high, so both are qualified crossings. A level that shows the core in reset or in release
 crosses to ``hclk`` through ``dpe_sync`` as well. No other signal crosses.
 
 2.4 Clock tree
@@ -438,6 +446,7 @@ State       ``s_axis_tready``       Leaves when
 ==========  ======================  ===============================================
 OFF         low                     ``CTRL.enable`` is 1: to SEEK
 SEEK        high, beats discarded   a beat with ``s_axis_tuser``: to FRAME
+                                    ``CTRL.enable`` is 0: to OFF
 FRAME       high, spaced by ``S``   last beat of the frame: to BETWEEN
 BETWEEN     high if enabled         beat 0 with ``s_axis_tuser``: to FRAME
                                     ``CTRL.enable`` is 0: to OFF
@@ -516,8 +525,9 @@ u_ray0..3    fakeram7_128x64    16.72 x 21.6         1 read each, ahead of emiss
 
 The wiggling table is busy in every cycle of a frame at 4 lanes, so table reads
 and writes through AHB are allowed only while the engine is disabled and idle.
-A table access from AHB takes the SRAM for one cycle and returns its read data
-3 cycles after the request.
+A table access from AHB takes the SRAM for one cycle and is answered 3 cycles
+after the request, a read with its data and a write after the SRAM edge that
+takes it.
 
 8 Register access
 =================
@@ -530,17 +540,29 @@ with the read data and response held. The access rules are in the interface
 document, section 5.2.
 
 The hold registers have no reset and load only while the handshake is idle:
-request low, synchronized acknowledge low, and the ``hclk`` reset not asserted.
-Their load enable takes the synchronizer output directly, so it is blocked from
-the first cycle of an AHB reset. A request raised before an AHB reset reaches
-the core within 3 core cycles, and the ``hclk`` reset blocks loads for at least
-4 ``hclk`` cycles (10 ns), so the core reads the address and data before any
-later load. The AHB side raises a new request only after the synchronized
-acknowledge has fallen, so the core finishes its half of the handshake first.
+request low, synchronized acknowledge low, and the leaf register of the
+``hclk`` reset tree low. The load enable and the set of the request are made of
+registers alone, so at each ``hclk`` edge either every hold register loads and
+the request rises, or none loads and the request stays low. An assertion of
+``hresetn`` reaches them only through the leaf register, which clears the
+request one edge later. A request raised before an AHB reset reaches the core
+within 3 core cycles, and the leaf register blocks loads for at least 4
+``hclk`` cycles (10 ns), so the core reads the address and data before any later
+load. The AHB side raises a new request only after the synchronized acknowledge
+has fallen, so the core finishes its half of the handshake first.
+
+The response registers of the AHB slave take ``hresetn`` itself (section 2.1).
+A transfer taken while the leaf register or its local copy is still set gets
+ERROR, which covers the first 4 rising edges of ``hclk`` after the release, so
+no transfer completes with OKAY without being performed.
 
 While the core is in reset or release, its acknowledge follows the request
 with an ERROR response and nothing is performed, so a request that meets a core
-reset is refused from the core side. The core's copy of the last request seen
+reset is refused from the core side. A table access is answered from a delay
+line 3 cycles after the core performs it. The table units' reset copies have
+the depth of the register unit's own, so a reset that clears a unit's write
+enable before the SRAM edge also clears the delay line, and the write gets
+ERROR. The core's copy of the last request seen
 follows the request in reset too, so a request refused in reset is never
 performed later, and a request that rises in the first cycle after the release
 is performed once. The AHB side also refuses a new access locally while the

@@ -313,6 +313,7 @@ module dpe_tb;
 
   // shadows of what the script and the tests wrote
   reg  [31:0]  reg_shadow    [0:127];
+  reg  [31:0]  saved_shadow  [0:127];
   reg  [63:0]  wiggle_shadow [0:255];
   reg          wiggle_known  [0:255];
   reg  [127:0] column_shadow [0:255];
@@ -445,7 +446,7 @@ module dpe_tb;
     end
 
     if (monitor_on) begin
-      if (core_low_edges >= 4 || (core_low_edges == 0 && core_high_edges <= 4)) begin
+      if (core_low_edges >= 1 || core_high_edges <= 4) begin
         if (s_axis_tready || pt_valid) begin
           $display("error: s_axis_tready = %0d, pt_valid = %0d at cycle %0d, in core reset or its release",
                    s_axis_tready, pt_valid, cycle);
@@ -503,6 +504,16 @@ module dpe_tb;
     end
 
     cycle = cycle + 1;
+  end
+
+  // The falling-edge monitor cannot see an assertion between a falling and a
+  // rising edge, so every rising edge with rst_n low is checked as well.
+  always @(posedge clk) begin
+    if (monitor_on && !rst_n && ((s_axis_tvalid && s_axis_tready) || pt_valid)) begin
+      $display("error: rising edge after cycle %0d with rst_n asserted: s_axis_tvalid %0d, s_axis_tready %0d, pt_valid %0d",
+               cycle, s_axis_tvalid, s_axis_tready, pt_valid);
+      bench_fail;
+    end
   end
 
   //============================================================================
@@ -944,13 +955,13 @@ module dpe_tb;
     end
 
     if (monitor_on) begin
-      if (ahb_low_edges >= 4 || (ahb_low_edges == 0 && ahb_high_edges <= 4)) begin
+      if (!hresetn) begin
         if (!hreadyout || hresp) begin
-          $display("error: hreadyout = %0d, hresp = %0d in AHB reset or its release", hreadyout, hresp);
+          $display("error: hreadyout = %0d, hresp = %0d in AHB reset", hreadyout, hresp);
           bench_fail;
         end
       end
-      else if (ahb_ready_before && (!hsel || !htrans[1]) && ahb_high_edges > 5 && (!hreadyout || hresp)) begin
+      else if (ahb_ready_before && (!hsel || !htrans[1]) && (!hreadyout || hresp)) begin
         $display("error: IDLE or BUSY transfer answered with hreadyout = %0d, hresp = %0d", hreadyout, hresp);
         bench_fail;
       end
@@ -1298,6 +1309,181 @@ module dpe_tb;
       add_whole_frame(1, b1);
       run_script;
       finish_stream(20000);
+
+      // short resets across table writes, engine off
+      save_registers;
+      reg_write(ADDR_CTRL, 32'h0);
+      wait_idle(40);
+      sweep_table_write_reset;
+      restore_registers;
+
+      // short resets in mid-frame, a beat on offer in every cycle
+      reg_write(ADDR_CTRL, 32'h1);
+      sweep_stream_reset;
+      src_add_frame(1, b1);
+      add_whole_frame(1, b1);
+      finish_stream(20000);
+    end
+  endtask
+
+  task save_registers;
+    integer i;
+    begin
+      for (i = 0; i < 128; i = i + 1)
+        saved_shadow[i] = reg_shadow[i];
+    end
+  endtask
+
+  // The saved configuration, after a core reset has cleared it
+  task restore_registers;
+    integer i;
+    begin
+      shadow_reset;
+      for (i = 3; i < 128; i = i + 1)
+        if (is_register(i * 4) && saved_shadow[i] != reg_reset(i * 4))
+          reg_write(i * 4, saved_shadow[i]);
+    end
+  endtask
+
+  // Reads ID until the core has left reset
+  task wait_core_ready;
+    integer tries;
+    begin
+      tries = 0;
+      ahb_error = 1'b1;
+      while (ahb_error) begin
+        ahb_transfer(1'b0, ADDR_ID, 32'h0, HSIZE_WORD, INJECT_NONE, 0);
+        tries = tries + 1;
+        if (tries > 12) begin
+          $display("error: accesses still get ERROR after 12 tries since a core reset");
+          bench_fail;
+        end
+      end
+      if (ahb_rdata != ID_VALUE) begin
+        $display("error: ID reads %h after a core reset", ahb_rdata);
+        bench_fail;
+      end
+    end
+  endtask
+
+  // Core resets of 4 cycles swept in 250 ps steps across the write of the top
+  // part of a word in each table, from its address phase to past its response. A write answered with OKAY must be in the
+  // table after the reset. One answered with ERROR leaves the old word or the
+  // new one, never a mix.
+  task sweep_table_write_reset;
+    integer table_index;
+    integer step;
+    integer parts;
+    integer part;
+    integer okays;
+    integer errors;
+    reg         top_error;
+    reg [15:0]  base;
+    reg [127:0] mask;
+    reg [127:0] old_word;
+    reg [127:0] new_word;
+    reg [127:0] word;
+    begin
+      okays = 0;
+      errors = 0;
+      for (table_index = 0; table_index < 3; table_index = table_index + 1) begin
+        case (table_index)
+          0:       begin base = ADDR_WIGGLE + 8 * 9;          parts = 2; end
+          1:       begin base = ADDR_COLUMN + 16 * 5;         parts = 4; end
+          default: begin base = ADDR_RAY + 8 * (32 * 3 + 7);  parts = 2; end
+        endcase
+        mask = (parts == 4) ? ~128'h0 : {64'h0, ~64'h0};
+        old_word = {4{32'hC3A5_0F1E}} & mask;
+        for (part = 0; part < parts; part = part + 1)
+          reg_write(base + 4 * part, old_word[32 * part +: 32]);
+
+        for (step = 0; step < 81; step = step + 1) begin
+          new_word = {4{32'h9E37_79B9 * (step + 3 * table_index + 1)}} ^ {32'h1, 32'h2, 32'h3, 32'h4};
+          new_word = new_word & mask;
+          for (part = 0; part < parts - 1; part = part + 1)
+            reg_write(base + 4 * part, new_word[32 * part +: 32]);
+          fork
+            ahb_transfer(1'b1, base + 4 * (parts - 1), new_word[32 * (parts - 1) +: 32], HSIZE_WORD, INJECT_NONE, 0);
+            begin
+              @(negedge hclk);
+              #(1.2 + 0.25 * step);
+              rst_n = 1'b0;
+              #(4.0 * period_ns);
+              rst_n = 1'b1;
+            end
+          join
+          top_error = ahb_error;
+          wait_core_ready;
+
+          word = 128'h0;
+          for (part = 0; part < parts; part = part + 1) begin
+            reg_read(base + 4 * part);
+            word[32 * part +: 32] = ahb_rdata;
+          end
+          if (!top_error && word != new_word) begin
+            $display("error: core reset %0.2f ns into the write of %h: OKAY, but the word reads %h, %h written",
+                     1.0 + 0.25 * step, base + 4 * (parts - 1), word, new_word);
+            bench_fail;
+          end
+          if (top_error && word != new_word && word != old_word) begin
+            $display("error: core reset %0.2f ns into the write of %h: ERROR, and the word reads %h, neither %h nor %h",
+                     1.0 + 0.25 * step, base + 4 * (parts - 1), word, old_word, new_word);
+            bench_fail;
+          end
+          if (top_error)
+            errors = errors + 1;
+          else
+            okays = okays + 1;
+          old_word = word;
+        end
+
+        // the shadows learn the last word
+        for (part = 0; part < parts; part = part + 1)
+          shadow_write(base + 4 * part, old_word[32 * part +: 32]);
+      end
+      if (okays == 0 || errors == 0) begin
+        $display("error: the table write sweep gave %0d OKAY and %0d ERROR, so it missed the writes", okays, errors);
+        bench_fail;
+      end
+      $display("table write reset sweep: %0d OKAY, %0d ERROR", okays, errors);
+    end
+  endtask
+
+  // Core resets of 2 to 6 cycles in mid-frame, at five phases of the clock.
+  // The rising-edge monitor fails a beat taken or a point seen after the
+  // assertion, and the points owed are dropped at the assertion, so a point
+  // after it is unexpected as well.
+  task sweep_stream_reset;
+    integer k;
+    integer base;
+    integer hold;
+    integer live;
+    real    phase;
+    begin
+      live = 0;
+      src_hold_at = NEVER;
+      for (k = 0; k < 10; k = k + 1) begin
+        phase = 0.05 + 0.2 * (k % 5);
+        hold = 2 + (3 * k) % 5;
+        src_add_frame(0, base);
+        add_whole_frame(0, base);
+        wait_accepted(base + 2 * (3 * frame_w + 3) + k % 2, 10000);
+        @(posedge clk);
+        #(phase * period_ns);
+        if (cycle - last_accept_cycle <= 2 && cycle - last_point_cycle <= 2 * slot)
+          live = live + 1;
+        rst_n = 1'b0;
+        exp_end = exp_ptr;
+        #(hold * period_ns);
+        rst_n = 1'b1;
+        wait_core_ready;
+        restore_registers;
+        reg_write(ADDR_CTRL, 32'h1);
+      end
+      if (live != 10) begin
+        $display("error: only %0d of 10 core resets came while beats were taken and points left", live);
+        bench_fail;
+      end
     end
   endtask
 
@@ -1479,6 +1665,105 @@ module dpe_tb;
     end
   endtask
 
+  // hresetn held low for 2 to 5 cycles and released right after a rising
+  // edge, then three transfers, the first with its address phase on edge 1 to
+  // 5 after the release. Each completes with OKAY and takes effect, or with
+  // ERROR and changes nothing.
+  task sweep_ahb_release;
+    integer k;
+    integer n;
+    integer first;
+    integer low;
+    integer okays;
+    integer errors;
+    reg        amp_done;
+    reg        range_done;
+    reg [31:0] amp_old;
+    reg [31:0] amp_new;
+    reg [31:0] range_old;
+    reg [31:0] range_new;
+    reg [31:0] amp_kept;
+    reg [31:0] range_kept;
+    begin
+      okays = 0;
+      errors = 0;
+      amp_kept = reg_shadow[ADDR_AMP_MIN >> 2];
+      range_kept = reg_shadow[ADDR_RANGE1 >> 2];
+      for (k = 0; k < 15; k = k + 1) begin
+        first = 1 + k % 5;
+        low = 2 + k % 4;
+        amp_old = reg_shadow[ADDR_AMP_MIN >> 2];
+        amp_new = (amp_old ^ (32'h0000_0135 * (k + 1))) & reg_mask(ADDR_AMP_MIN);
+        range_old = reg_shadow[ADDR_RANGE1 >> 2];
+        range_new = (range_old ^ (32'h0001_2345 * (k + 1))) & reg_mask(ADDR_RANGE1);
+        amp_done = 1'b0;
+        range_done = 1'b0;
+
+        // hrdata left at a value other than ID
+        reg_check(ADDR_FRAME, reg_shadow[ADDR_FRAME >> 2]);
+        @(negedge hclk);
+        #(0.9);
+        hresetn = 1'b0;
+        hsel    = 1'b0;
+        htrans  = HTRANS_IDLE;
+        repeat (low) @(posedge hclk);
+        #(0.3);
+        hresetn = 1'b1;
+        repeat (first - 1) @(posedge hclk);
+
+        for (n = 0; n < 3; n = n + 1) begin
+          case ((k / 5 + n) % 3)
+            0: begin
+              ahb_transfer(1'b1, ADDR_AMP_MIN, amp_new, HSIZE_WORD, INJECT_NONE, 0);
+              amp_done = !ahb_error;
+            end
+            1: begin
+              ahb_transfer(1'b1, ADDR_RANGE1, range_new, HSIZE_WORD, INJECT_NONE, 0);
+              range_done = !ahb_error;
+            end
+            default: begin
+              ahb_transfer(1'b0, ADDR_ID, 32'h0, HSIZE_WORD, INJECT_NONE, 0);
+              if (!ahb_error && ahb_rdata != ID_VALUE) begin
+                $display("error: read of ID with its address phase on edge %0d after the AHB release: OKAY with %h",
+                         first, ahb_rdata);
+                bench_fail;
+              end
+            end
+          endcase
+          if (ahb_error)
+            errors = errors + 1;
+          else
+            okays = okays + 1;
+        end
+
+        repeat (8) @(posedge hclk);
+        reg_read(ADDR_AMP_MIN);
+        if (ahb_rdata != (amp_done ? amp_new : amp_old)) begin
+          $display("error: write of AMP_MIN after the AHB release (first address phase on edge %0d): %0s, AMP_MIN reads %h",
+                   first, amp_done ? "OKAY" : "ERROR", ahb_rdata);
+          bench_fail;
+        end
+        reg_read(ADDR_RANGE1);
+        if (ahb_rdata != (range_done ? range_new : range_old)) begin
+          $display("error: write of RANGE1 after the AHB release (first address phase on edge %0d): %0s, RANGE1 reads %h",
+                   first, range_done ? "OKAY" : "ERROR", ahb_rdata);
+          bench_fail;
+        end
+        if (amp_done)
+          shadow_write(ADDR_AMP_MIN, amp_new);
+        if (range_done)
+          shadow_write(ADDR_RANGE1, range_new);
+      end
+      if (okays == 0 || errors == 0) begin
+        $display("error: the AHB release sweep gave %0d OKAY and %0d ERROR", okays, errors);
+        bench_fail;
+      end
+      reg_write(ADDR_AMP_MIN, amp_kept);
+      reg_write(ADDR_RANGE1, range_kept);
+      $display("AHB release sweep: %0d OKAY, %0d ERROR", okays, errors);
+    end
+  endtask
+
   task test_ahb_reset;
     integer b0;
     integer b1;
@@ -1514,18 +1799,29 @@ module dpe_tb;
       res_max = reg_shadow[ADDR_RES_MAX >> 2];
       sweep_register_write;
       sweep_table_write;
+      sweep_ahb_release;
       reg_write(ADDR_RES_MAX, res_max);
 
-      // test mode takes hresetn past its synchronizer, so a long reset during
-      // a pending read must still end the access within the reset window
+      // Test mode takes hresetn past its synchronizer, so a long reset during
+      // a pending read must still end the access within the reset window. The
+      // reset tree still holds the slave for two edges after the release, so
+      // a write on the first edge gets ERROR.
       test_mode = 1'b1;
       ahb_transfer(1'b0, ADDR_STATUS, 32'h0, HSIZE_WORD, INJECT_AHB, 0);
       repeat (8) @(posedge hclk);
+      #(0.3);
       hresetn = 1'b1;
+      ahb_transfer(1'b1, ADDR_AMP_MIN, ~reg_shadow[ADDR_AMP_MIN >> 2] & reg_mask(ADDR_AMP_MIN),
+                   HSIZE_WORD, INJECT_NONE, 0);
+      if (!ahb_error) begin
+        $display("error: in test mode, a write on the first edge after the AHB release got OKAY");
+        bench_fail;
+      end
       repeat (4) @(posedge hclk);
       test_mode = 1'b0;
       release_ahb;
       reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_AMP_MIN, reg_shadow[ADDR_AMP_MIN >> 2]);
 
       // the engine still runs
       add_whole_frame(0, b2);
