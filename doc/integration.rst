@@ -224,8 +224,9 @@ domains. In ``func`` the inputs ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis, so their budget applies in ``shift`` alone. The constraints drive
 every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF. The
 reset pins carry no budget, only the bound of section 3.2. Every output comes
-from a flop, except ``hrdata``, ``hreadyout`` and ``hresp``, which pass one
-level of selection after their ``hclk`` flops.
+from a flop, except ``s_axis_tready`` and ``pt_valid``, which are gated by the
+core reset synchronizer, and ``hreadyout`` and ``hresp``, which are gated by
+``hresetn`` (interface, section 1).
 
 4.2 Reference to the clock pin
 ------------------------------
