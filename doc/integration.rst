@@ -6,54 +6,46 @@ Hipped-DPE depth engine: integration notes
 =======
 
 ``dpe`` is a flat hard block of 187.326 x 125.280 um (23,468.2 um2) in ASAP7,
-with 56,103 placed cells and eight fakeram SRAM macros. Signals are routed on M2
+with 55,313 placed cells and eight fakeram SRAM macros. Signals are routed on M2
 to M7, and M8 and M9 are left to the SoC. The 269 signal pins stand on the die
 edges on M4 and M5, and the supply pins are M7 straps over the core. The ports,
 registers and word formats are given in the interface document (Hipped-DPE
 depth engine: interface).
 
-The block is signed off at R12E, release 1.1. Run R12 builds it from a clean
+The block is signed off at R15, release 1.2. Run R15 builds it from a clean
 checkout to the routed database with no router violation and meets setup
-before any ECO. Its routed ECO R12E adds one hold buffer on the path from
-``scan_in[10]``, with every other cell and wire in place. S12E is the full
-sign-off of R12E with extracted parasitics. Every figure in this document names
-its source: S12E, R12, or the views of R12E.
-
-Run R13, the release build of 1.1, rebuilt the block from a clean checkout
-with ``make signoff`` as one command and wrote the views with ``make views``.
-The figures of the following table, the clock arrivals and port register
-arrivals of section 3.1, the reference arrivals of section 8.3 and the model
-comparisons of the views came out as on R12E, to the last digit printed. The
-other figures of this document are R12E's and were not taken again from R13.
-The main figures of S12E are listed in the following table, with those of
-release 1.0.1 (S6E, R9).
+before any ECO, and its routed ECO finds nothing to change. S15 is the full
+sign-off of R15's database with extracted parasitics. Every figure in this
+document names its source: S15, R15, or the views of R15. The main figures of
+S15 are listed in the following table, with those of release 1.1 (S12E, equal
+to those of its release build R13).
 
 =================================  ====================================  ======================================
-Figure                             S12E                                  Release 1.0.1
+Figure                             S15                                   Release 1.1
 =================================  ====================================  ======================================
-setup slack, ``func``, SS / TT     +2.2 / +213.0 ps                      +5.3 / +230.6 ps
-hold slack, FF / TT / SS           +2.2 / +8.9 / +5.3 ps                 +7.7 / +17.8 / +24.7 ps
-setup slack, ``shift``, SS         +7.47 ns                              +7.42 ns
-``clk`` mean arrival, SS           259.1 ps                              364.2 ps
-``clk`` skew / worst slew at TT    72.1 ps / 52.4 ps                     129.2 ps / 55.1 ps
-port register skew, SS             27.1 ps, none over 50 ps              44.0 ps, none over 50 ps
-placed cells / cell area           56,103 / 8,120.3 um2                  59,396 / 8,676.1 um2
-wire length                        307,207 um                            313,731 um
-workload power                     67.7 mW, 51.7 mW of it SRAM           71.1 mW, 51.7 mW of it SRAM
+setup slack, ``func``, SS / TT     +21.2 / +231.5 ps                     +2.2 / +213.0 ps
+hold slack, FF / TT / SS           +9.7 / +15.7 / +16.2 ps               +2.2 / +8.9 / +5.3 ps
+setup slack, ``shift``, SS         +7.47 ns                              +7.47 ns
+``clk`` mean arrival, SS           256.5 ps                              259.1 ps
+``clk`` skew / worst slew at TT    67.8 ps / 56.9 ps                     72.1 ps / 52.4 ps
+port register skew, SS             23.0 ps, none over 50 ps              27.1 ps, none over 50 ps
+placed cells / cell area           55,313 / 8,053.9 um2                  56,103 / 8,120.3 um2
+wire length                        302,804 um                            307,207 um
+workload power                     67.2 mW, 51.7 mW of it SRAM           67.7 mW, 51.7 mW of it SRAM
                                    estimates                             estimates
 static drop                        1.18% (8.3 mV)                        1.18% (8.3 mV)
 DRC / LVS                          pass / pass                           pass / pass
-clock domain crossings             139                                   139
+clock domain crossings             142                                   139
 =================================  ====================================  ======================================
 
 The bench passes on the RTL and on the synthesized and routed netlists of
-R12E (S12E bench and gatesim).
+R15 (S15 bench and gatesim).
 
-Release 1.1 keeps the ports, pins, outline, macros and function of 1.0.1, and
-its clock tree is new. The insertion delay of ``clk`` falls by 105.1 ps at SS,
-67.3 ps at TT and 46.2 ps at FF, so an SoC tree balanced to the block of
-release 1.0.1 must be balanced again to the arrivals of section 3.1, and the
-hand-off constraints of section 8.3 carry the new reference arrivals.
+Release 1.2 keeps the ports, pins, outline, macros, clock tree design and
+function of 1.1, and changes the reset behaviour at the ports (section 3.2).
+The insertion delay of ``clk`` changes by -2.6 ps at SS, -2.9 ps at TT and
+-2.9 ps at FF, within the spread of the port registers, and the hand-off
+constraints of section 8.3 carry the new reference arrivals.
 
 2 Pins
 ======
@@ -112,17 +104,17 @@ strap positions were checked against the same abstract.
 clock tree of its own, and to the SoC clock tree it is a sink with the insertion
 delay given below, which is also the reference of every port budget (section 4).
 The clocks are listed in the following table with the mean clock arrival at the
-registers and the spread of the port registers around it at SS in S12E.
+registers and the spread of the port registers around it at SS in S15.
 
 =========  ========  =======  ==========================  ============================
 Clock      func      shift    Mean arrival SS / TT / FF   Port registers from the mean
 =========  ========  =======  ==========================  ============================
-``clk``    1.0 ns    10 ns    259.1 / 202.1 / 171.5 ps    27.1 ps at SS, limit 50 ps
-``hclk``   2.5 ns    10 ns    81.8 / 61.0 / 50.5 ps       3.5 ps at SS, limit 125 ps
+``clk``    1.0 ns    10 ns    256.5 / 199.2 / 168.6 ps    23.0 ps at SS, limit 50 ps
+``hclk``   2.5 ns    10 ns    75.1 / 56.4 / 47.2 ps       4.5 ps at SS, limit 125 ps
 =========  ========  =======  ==========================  ============================
 
-The ``clk`` tree has a skew of 72.1 ps, and its worst clock slew is 52.4 ps at
-TT (S12E). The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+The ``clk`` tree has a skew of 67.8 ps, and its worst clock slew is 56.9 ps at
+TT (S15). The uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
 The tree is built from the floorplan (specification, section 2.4): a root
 buffer at the ``clk`` pin, a centre buffer, four hubs, the clock gates at the
 centres of their registers and leaf trees below them. Release 1.0.1 had a
@@ -130,18 +122,20 @@ mean arrival of 364.2 / 269.4 / 217.8 ps.
 
 The port registers are listed by port group in the following table, with
 the arrival of the worst register against the mean arrival of its clock at SS
-(``scripts/port_skew.tcl`` on the sign-off SPEF of R12E).
+(``scripts/port_skew.tcl`` on the sign-off SPEF of R15). The tap and point
+groups each hold the second flop of the core reset synchronizer, which gates
+``s_axis_tready`` and ``pt_valid``.
 
 ============  =========  ==============  ==============
-Group         Registers  Worst, R12E     Worst, R9
+Group         Registers  Worst, R15      Worst, R12E
 ============  =========  ==============  ==============
-Tap stream    175        -25.2 ps        -37.5 ps
-Point stream  57         +13.5 ps        +19.0 ps
-AHB           83         +3.5 ps         -4.6 ps
-Scan          32         +27.1 ps        -44.0 ps
+Tap stream    176        -21.6 ps        -25.2 ps
+Point stream  58         -13.9 ps        +13.5 ps
+AHB           82         +4.5 ps         +3.5 ps
+Scan          32         -23.0 ps        +27.1 ps
 ============  =========  ==============  ==============
 
-The ECO of R12E gave no port register a clock buffer, because none came more
+The ECO of R15 gave no port register a clock buffer, because none came more
 than 45 ps before the mean.
 
 3.2 Resets
@@ -238,28 +232,28 @@ the clock pin, with the clock arrival at the reference register added as a
 plain number. At an input the late arrival is added to the ``-max`` delay and
 the early arrival to the ``-min`` delay, and at an output they are taken off.
 The arrivals are given in the header of each hand-off SDC and are listed in the
-following table for the views of R12E, in ps.
+following table for the views of R15, in ps.
 
 ========  ======  =====  =====  =====  =====================================================================
 Clock     Corner  Mean   Early  Late   Reference register clock pin
 ========  ======  =====  =====  =====  =====================================================================
-``clk``   slow    259.1  237.2  281.0  ``u_depth.u_column_corr.sram_wdata[93]$_DFF_P_/CLK``
-``hclk``  slow    81.8   74.5   89.1   ``u_ahb.req_wdata[14]$_DFFE_PP_/CLK``
-``clk``   fast    171.5  158.2  184.9  ``u_regs.g_config[441].value$_SDFFE_PP0P_/CLK``
-``hclk``  fast    50.5   46.3   54.7   ``u_ahb.hrdata[15]$_DFFE_PP_/CLK``
+``clk``   slow    256.5  235.5  277.6  ``u_regs.g_config[716].value$_SDFFE_PP0P_/CLK``
+``hclk``  slow    75.1   68.1   82.2   ``u_sync_core_reset.q$_DFF_P_/CLK``
+``clk``   fast    168.6  155.9  181.3  ``u_regs.g_config[130].value$_SDFFE_PP0P_/CLK``
+``hclk``  fast    47.2   43.0   51.3   ``u_ahb.req_addr[4]$_DFFE_PP_/CLK``
 ========  ======  =====  =====  =====  =====================================================================
 
 The block's constraints chose these reference registers in the view sessions on
-R12E's routed database, and they are the same in ``func`` and ``shift``. At the
+R15's routed database, and they are the same in ``func`` and ``shift``. At the
 slow corner, for example, the 400 ps budget of the tap stream becomes an input
-delay of 681.0 ps (``-max``) and 237.2 ps (``-min``) from the ``clk`` edge at
+delay of 677.6 ps (``-max``) and 235.5 ps (``-min``) from the ``clk`` edge at
 the pin, and the 450 ps budget of the point stream becomes an output delay of
-169.0 ps (``-max``) and -237.2 ps (``-min``). In release 1.0.1 the late
-arrival was 393.8 ps at slow and 235.4 ps at fast.
+172.4 ps (``-max``) and -235.5 ps (``-min``). In release 1.1 the late
+arrival was 281.0 ps at slow and 184.9 ps at fast.
 
 The mean arrival differs by corner, so the resolved delays do too, and every
 hand-off SDC serves one corner only. Read with the libraries of the other
-corner, it would move the ``clk`` budgets by up to 96.1 ps, the difference of
+corner, it would move the ``clk`` budgets by up to 96.3 ps, the difference of
 the late arrivals.
 
 5 Streams
@@ -277,16 +271,15 @@ back-pressure, so the point writer must accept a word in every cycle in which
 ======
 
 Scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
-hold the ``clk`` flops and chain 15 the ``hclk`` flops, 7,884 scan flops in all.
-The chains of R12E are listed in the following table. They were traced in the
-routed netlist of R12E from each ``scan_in`` pin through the buffers and scan
+hold the ``clk`` flops and chain 15 the ``hclk`` flops, 7,889 scan flops in all.
+The chains of R15 are listed in the following table. They were traced in the
+routed netlist of R15 from each ``scan_in`` pin through the buffers and scan
 flops to its ``scan_out`` pin (``make scan-shift``).
 
 ================  ========  =====  ==================
 Chains            Clock     Flops  ``scan_out``
 ================  ========  =====  ==================
-0, 3, 6, 9, 12    ``clk``   518    as shifted in
-other 1 to 14     ``clk``   519    inverted
+0 to 14           ``clk``   519    inverted
 15                ``hclk``  104    as shifted in
 ================  ========  =====  ==================
 
@@ -295,7 +288,7 @@ its data. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and
 ``hresetn`` high, and both clocks at 10 ns (100 MHz). ``test_mode`` takes the
 resets past their synchronizers, and ``scan_en`` opens every clock gate. The
 shift mode is timed in every corner, with a setup slack of 7.47 ns at SS in
-S12E. The capture cycle (``test_mode`` high, ``scan_en`` low) is not a timed
+S15. The capture cycle (``test_mode`` high, ``scan_en`` low) is not a timed
 mode.
 
 7 Power
@@ -313,8 +306,8 @@ drop must then be analyzed again.
 
 The static drop limit is 3% of the supply on each rail for the block and the
 SoC grid together, because their drops add. The share that the block uses is
-given in the following table from S12E, with the workload power at TT (0.7 V)
-and ideal supplies at the 204 ``VDD`` and 165 ``VSS`` crossings above. S12E
+given in the following table from S15, with the workload power at TT (0.7 V)
+and ideal supplies at the 204 ``VDD`` and 165 ``VSS`` crossings above. S15
 gives the drop of the worst rail only, and both rails must be taken to use that
 share.
 
@@ -325,10 +318,10 @@ worst of both  1.18% (8.3 mV)  1.82% (12.7 mV)
 =============  ==============  =====================
 
 The requirements assume 5 mW for the 256x128 SRAM, 4 mW for each 256x64 and
-3 mW for each 128x64, 29 mW in all. The S12E analysis used the workload power
-of 67.7 mW, of which the typical views of the SRAMs give 51.7 mW, above the
-assumed values. The logic takes 16.07 mW of it, the clock network
-3.95 mW (release 1.0.1: 19.4 and 6.9 mW).
+3 mW for each 128x64, 29 mW in all. The S15 analysis used the workload power
+of 67.2 mW, of which the typical views of the SRAMs give 51.7 mW, above the
+assumed values. The logic takes 15.56 mW of it, the clock network
+4.05 mW (release 1.1: 16.07 and 3.95 mW).
 
 8 Views
 =======
@@ -336,7 +329,9 @@ assumed values. The logic takes 16.07 mW of it, the clock network
 ``make views`` writes the hand-off views of the ECO result under
 ``build/views`` and reads every view back once (section 8.5). Another routed
 database can be given as ``VIEWS_DB``. The figures of this section are those of
-the views of R12E. The views are listed in the following table.
+the views of R15, except the spread of the clock-to-output and the driver
+delays into the port nets in section 8.4, which were measured on the views of
+R12E and not again. The views are listed in the following table.
 
 =================  ========================  ========================  ===============================================
 View               File                      Corner or mode            Content
@@ -395,7 +390,7 @@ Layer    Content
 
 Neither layer has a mask meaning, and both lie in the top cell only. The eight
 boxes on 31/0 equal the eight blockages of the routed database (checked on the
-views of R12E).
+views of R15).
 
 8.2 Parasitics
 --------------
@@ -426,7 +421,7 @@ the ``hclk`` chain and is timed against ``clk``, a crossing bounded by
 ``set_max_delay -ignore_clock_latency``. Under that bound the timer leaves the
 reference arrival out of an output delay, which a plain number cannot do. The
 standalone SDC therefore gives ``scan_out[15]`` more setup time, by the late
-arrival (281.0 ps at slow, 184.9 ps at fast in the views of R12E). The header of
+arrival (277.6 ps at slow, 181.3 ps at fast in the views of R15). The header of
 every file notes this. The ``scan_in`` inputs under the same bounds
 agree.
 
@@ -498,13 +493,15 @@ Ports                      Reason                                              H
 =========================  ==================================================  ============================================================
 
 The reset bounds leave the following time outside the block, from the flat
-timing of the views with the driving cell of the block's constraints.
+timing of the views with the driving cell of the block's constraints. The
+bound of ``hresetn`` covers its path to ``hreadyout`` and ``hresp``, whose
+output budget of 1.25 ns it includes.
 
 ===========  ==========  =============  =============
 Reset        Bound       Slow           Fast
 ===========  ==========  =============  =============
-``rst_n``    1.0 ns      898.4 ps       946.1 ps
-``hresetn``  2.5 ns      2,439.7 ps     2,470.3 ps
+``rst_n``    1.0 ns      889.4 ps       940.9 ps
+``hresetn``  2.5 ns      1,115.0 ps     1,186.0 ps
 ===========  ==========  =============  =============
 
 ``make views`` reads each pair of models on a wrapper around one ``dpe``
@@ -521,15 +518,15 @@ minus flat slack in ps, so a negative difference is pessimistic.
 Group         Check                  Ports  Slow              Fast
 ============  =====================  =====  ================  ================
 Tap stream    setup                  75     -1.3 to -1.0      -1.2 to -1.0
-Tap stream    hold                   75     -1.5 to -0.8      -1.1 to -0.8
+Tap stream    hold                   75     -1.6 to -0.8      -1.1 to -0.8
 Tap stream    clock-to-output late   1      -1.0              -1.0
 Tap stream    clock-to-output early  1      -1.0              -1.0
 Point stream  clock-to-output late   57     -1.0              -1.0
 Point stream  clock-to-output early  57     -1.0              -1.0
-AHB           setup                  55     -1.3 to -1.0      -1.2 to -1.0
-AHB           hold                   55     -1.1 to -0.7      -1.3 to -0.8
+AHB           setup                  55     -1.2 to -1.0      -1.2 to -1.0
+AHB           hold                   55     -1.4 to -0.8      -1.3 to -0.8
 AHB           clock-to-output late   34     -1.0              -1.0
-AHB           clock-to-output early  34     -1.0              -1.0
+AHB           clock-to-output early  34     -1.1 to -1.0      -1.0
 ============  =====================  =====  ================  ================
 
 The differences lie at the guard of 1 ps, within the interpolation of the
@@ -538,15 +535,15 @@ tables. The ports without a timed path in ``func`` (``htrans[0]`` and
 interpolate. ``make views-probes`` runs the same comparison at four conditions
 off the sweep points, with the standalone ``func`` SDC changed only in the
 driving cell of every input or the load of every output, and every functional
-arc stayed on the pessimistic side on the views of R12E:
+arc stayed on the pessimistic side on the views of R15:
 
 ==========  ==========================  ========  ================
 Corner      Driving cell                Load      Model minus flat
 ==========  ==========================  ========  ================
-slow        ``BUFx12_ASAP7_75t_R``      10 fF     -2.1 to -0.4 ps
-slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -3.6 to -0.8 ps
-slow        ``BUFx2_ASAP7_75t_R``       30 fF     -2.0 to -0.0 ps
-fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.8 to -0.1 ps
+slow        ``BUFx12_ASAP7_75t_R``      10 fF     -1.8 to -0.5 ps
+slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -4.0 to -0.8 ps
+slow        ``BUFx2_ASAP7_75t_R``       30 fF     -1.9 to -0.1 ps
+fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.8 to -0.2 ps
 ==========  ==========================  ========  ================
 
 Other drivers and loads were not compared.
@@ -563,7 +560,7 @@ to the SoC (run record of release 1.0.1).
 
 ``make views`` reads each view back once with the tool named in the following
 table and fails on the first view that does not pass. Every read passed for the
-views of R12E.
+views of R15.
 
 ===================  ========  ================================================
 View                 Tool      Check
@@ -604,7 +601,7 @@ The fakeram macros have typical views only, so these figures are estimates:
 - SRAM timing at SS and FF, for which the block's constraints derate the SRAM
   cells by 10% early and late. The Liberty models of the block carry this
   derate with the others (section 8.4).
-- The workload power of 67.7 mW at TT in S12E, of which 51.7 mW comes from the
+- The workload power of 67.2 mW at TT in S15, of which 51.7 mW comes from the
   SRAM views. Glitch power is left out, because the activity comes from a
   simulation without cell delays.
 - The static drop of section 7, which rests on the same SRAM power and on the

@@ -62,12 +62,18 @@ R13   77eed84   ECO          3      +2.2      0.0       +2.2       0         0  
 R9R   a5c82d4   ECO          3      +5.3      0.0       +7.7       0         0    8,676       release-1.1.rst
 R6R   480404d   ECO          3      +5.3      0.0       +7.7       0         0    8,676       release-1.1.rst
 R14   77eed84   ECO          3      +2.2      0.0       +2.2       0         0    8,120       release-1.1.rst
+R15   c033a13   placement    3      -2.1      -2.5      -12.3      n/a       n/a  7,795       release-1.2.rst
+R15   c033a13   clock tree   3      +1.6      0.0       +16.0      n/a       n/a  n/a         release-1.2.rst
+R15   c033a13   glob. route  3      +15.2     0.0       +16.0      0         n/a  n/a         release-1.2.rst
+R15   c033a13   det. route   3      +21.2     0.0       +0.5       0         0    8,054       release-1.2.rst
+R15   06a6eb7   ECO          3      +21.2     0.0       +9.7       0         0    8,054       release-1.2.rst
 ====  ========  ===========  =====  ========  ========  =========  ========  ===  ==========  =================
 
 The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
-R10E, R12E, R13, R9R, R6R and R14 give the sign-off figures (``signoff run`` with
+R10E, R12E, R13, R9R, R6R, R14 and R15 give the sign-off figures (``signoff run`` with
 extracted parasitics, slow corner for setup and fast corner for hold, both
-modes). The routed rows of R10, R12 and R13 give the ECO stage's own
+modes). The ECO of R15 made no edit, and its row gives S15, the sign-off of its
+database at commit 06a6eb7. The routed rows of R10, R12, R13 and R15 give the ECO stage's own
 extraction of the routed database before the ECO; on R12 sign-off found a hold
 miss of 2.1 ps at SS on ``scan_in[10]`` that this extraction did not show
 (release 1.1 record, section 6), and R12E mended it.
