@@ -214,8 +214,8 @@ An access gets an ERROR response, and changes nothing, in each of these cases:
   is written, while ``CTRL.enable`` is 1 or ``STATUS.busy`` is 1.
 - The core is in reset or releasing from it when the request reaches it
   (section 5.4).
-- The transfer comes in the first 4 ``hclk`` cycles after the release of
-  ``hresetn`` (section 5.4).
+- The transfer has its address phase on one of the first 4 rising edges of
+  ``hclk`` after the release of ``hresetn`` (section 5.4).
 
 Register reads never have side effects. ``CTRL`` and ``STATUS`` can be written at
 any time. Every access is completed with wait states while it crosses to the core

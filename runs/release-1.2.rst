@@ -161,13 +161,31 @@ arrival 277.6 ps at slow and 181.3 ps at fast (release 1.1: 281.0 and
 ``hresp`` and leaves 1,115.0 ps outside the block at slow (release 1.1:
 2,439.7 ps).
 
-7 Not run and open
+7 Release build R16
+===================
+
+R16 ran ``make signoff`` as one command from a clean clone of commit 6967d23,
+the release commit, with an empty build folder and ``HOME``, at the
+Makefile's 8 threads, with CI on the same commit beside it for its first
+14 minutes. It took 1 h 22 min 48 s at a peak of 20.9 GB and ended in
+``SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, with every own check passing, ``make reset-paths`` on the RTL, the
+synthesized netlist and the routed database among them. ``make views`` then
+passed in 20 min 2 s and ``make views-probes`` after it, and ``signoff run
+signoff/dpe.toml --release`` with its own ``--out`` ended in the same verdict
+with ``release`` true and nothing left unrun (19 min 21 s, beside the views).
+
+R16 repeats R15 and S15 in every figure of ``runs/signoff.csv``, in the clock
+report, in every model comparison of the views and the probes, and in the
+layout and clock-tree pictures, pixel for pixel. CI (``.ci/run`` from a clean
+clone of 6967d23 with an empty ``HOME``) passed in 13 min 58 s.
+
+8 Not run and open
 ==================
 
 - The sign-off inside R15 ran the bench of c033a13, without the new tests.
-  S15 ran the new bench on R15's database at 06a6eb7, whose flow inputs equal
-  c033a13's. A build of the release commit as one command from a clean
-  checkout is recorded in the README once it has run.
+  S15 ran the new bench on R15's database at 06a6eb7, and R16 ran it within
+  ``make signoff`` of the release commit.
 - Fault 3 is tested by structure only. No simulation with cell and wire delays
   of the synthesized or routed netlist was run.
 - The response registers rely on a release of ``hresetn`` synchronous to

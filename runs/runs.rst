@@ -67,10 +67,11 @@ R15   c033a13   clock tree   3      +1.6      0.0       +16.0      n/a       n/a
 R15   c033a13   glob. route  3      +15.2     0.0       +16.0      0         n/a  n/a         release-1.2.rst
 R15   c033a13   det. route   3      +21.2     0.0       +0.5       0         0    8,054       release-1.2.rst
 R15   06a6eb7   ECO          3      +21.2     0.0       +9.7       0         0    8,054       release-1.2.rst
+R16   6967d23   ECO          3      +21.2     0.0       +9.7       0         0    8,054       release-1.2.rst
 ====  ========  ===========  =====  ========  ========  =========  ========  ===  ==========  =================
 
 The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
-R10E, R12E, R13, R9R, R6R, R14 and R15 give the sign-off figures (``signoff run`` with
+R10E, R12E, R13, R9R, R6R, R14, R15 and R16 give the sign-off figures (``signoff run`` with
 extracted parasitics, slow corner for setup and fast corner for hold, both
 modes). The ECO of R15 made no edit, and its row gives S15, the sign-off of its
 database at commit 06a6eb7. The routed rows of R10, R12, R13 and R15 give the ECO stage's own

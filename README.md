@@ -30,10 +30,21 @@ hand-off views.
 
 ## Status
 
-Release 1.2 mends four faults in the reset behaviour at the ports, and its
-layout is built. R15 ran `make signoff` as one command from a clean clone of
-commit c033a13 (the mended RTL) with an empty build folder, at the Makefile's
-8 threads, alone on the machine, in 1 h 31 min. The flow met setup at SS on the
+Release 1.2 is **signed off**. It is commit 6967d23, built as R16: `make
+signoff` as one command from a clean clone of 6967d23 with an empty build
+folder and `HOME`, at the Makefile's 8 threads, in 1 h 23 min, ended in
+`SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels,
+faults` with every own check passing (`make reset-paths` on all three levels
+among them). `make views` (20 min) and `make views-probes` then passed, and
+`signoff run signoff/dpe.toml --release` on R16 ended in `SIGNOFF PASS dpe:
+30 passed; not applicable: antenna, rebuilt, levels, faults`. R16 repeats R15
+and S15 in every figure of `runs/signoff.csv`, in the clock report, in the
+model comparisons and in both pictures, pixel for pixel (record
+`runs/release-1.2.rst`, section 7).
+
+The layout was first built as R15, `make signoff` as one command from a clean
+clone of commit c033a13 (the mended RTL) with an empty build folder, at the
+Makefile's 8 threads, alone on the machine, in 1 h 31 min. The flow met setup at SS on the
 routed, extracted database before any ECO (+21.2 ps), and the ECO found nothing
 to do. The sign-off within it ran the bench of c033a13 and failed only its
 record check, because the excepted endpoints fell from 802 to 724 with the
@@ -71,6 +82,7 @@ views`. The releases are listed in the following table.
 | 1.0 | 480404d | R6E (flow at 46e34a9, ECO at f72d5f7) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | first release: block signed off at 1.0 GHz, hand-off views, integration notes |
 | 1.0.1 | a5c82d4 | R9 (`make signoff` and `make views` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | design unchanged; early and late Liberty models at each corner, never optimistic against flat timing; every GDS layer named or listed; ECO route in one procedure; unit-coloured layout picture |
 | 1.1 | 77eed84 | R13 (`make signoff`, `make views` and `make views-probes` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `clk` tree designed from the floorplan (mean arrival 364.2 to 259.1 ps at SS), carry trees of cells on eight adders a lane, setup met before the ECO, 1,194 hold cells, logic power 16.07 mW, netlists independent of the checkout folder. The insertion delay falls by about 105 ps, so an SoC tree balanced to 1.0.1 must be balanced again (integration notes, section 3.1) |
+| 1.2 | 6967d23 | R16 (`make signoff`, `make views` and `make views-probes` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | four reset faults at the ports mended (RTL at c033a13): no beat or point after the `rst_n` assertion, a table write with OKAY is kept, the AHB request and hold flops take the `hresetn` assertion through one register, transfers after the `hresetn` release get ERROR or are performed. `hresetn` must be released synchronously to `hclk`, as AHB-Lite requires, and a table write takes 3 core cycles more. New layout: setup +21.2 ps, 1,047 hold cells, logic power 15.56 mW, reference arrivals 3 ps earlier (integration notes, section 4.2) |
 
 The first build of release 1.1, R12 at commit b66fec9 with the ECO, sign-off
 and views of R12E run stage by stage on its routed database, named commit
@@ -105,7 +117,9 @@ Each figure names the run that made it and the commit of that run. R15 is
 to the routed database, the ECO, the sign-off run within it and the own
 checks. S15 is `signoff run --record` on R15's database at commit 06a6eb7,
 whose RTL, constraints and flow equal c033a13's and whose bench holds the tests
-of the four reset faults. R13 is the release build of 1.1 at commit 77eed84,
+of the four reset faults. R16, the release build of 1.2 from a clean checkout
+of commit 6967d23, gave every figure of this table that it measured alike. R13
+is the release build of 1.1 at commit 77eed84,
 and R9 that of 1.0.1 at commit a5c82d4, given where a target compares with
 them.
 
@@ -144,8 +158,8 @@ them.
 | Carry trees | equal to the stock adders | 67 modules proved (`make carry-equiv`) | CI, b66fec9 | met |
 | Netlist names | no path in any name; two folders give equal netlists | equal byte for byte at commits 72aadb4 and 77eed84 (before: 720 lines differ); not taken again for 1.2 | record `runs/release-1.1.rst`, sections 4 and 9 | met at 1.1 |
 | Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; models -1.6 to -0.8 ps (slow) and -1.3 to -0.8 ps (fast) against flat timing, never optimistic; four conditions off the sweep (`make views-probes`) -4.0 to -0.1 ps | `make views` and `make views-probes` on R15 | met |
-| Rebuild | `make signoff` and `make views` from a clean checkout | `make signoff` as one command in 1 h 31 min from a clean checkout of c033a13, then `make views` in 24 min and `make views-probes`, each passing | R15 | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS dpe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the record written | S15, R15 at 06a6eb7 | met |
+| Rebuild | `make signoff` and `make views` from a clean checkout | `make signoff` as one command in 1 h 23 min from a clean checkout of the release commit, then `make views` in 20 min and `make views-probes`, each passing, with R15's figures | R16, 6967d23 | met |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `make signoff` and `signoff run --release`, R16 at 6967d23 (S15 at 06a6eb7 gave every figure alike) | met |
 
 ## Open items and known weaknesses
 
@@ -229,7 +243,7 @@ lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, the reset-path check of the RTL and
 the synthesized netlist, `signoff run --early` on the placed
 database, the floorplan and scan check, and the fanout and Vt checks. From a
-clean clone of commit 7905b9a with an empty `HOME` it passed in 12 min 8 s,
+clean clone of commit 6967d23 with an empty `HOME` it passed in 13 min 58 s,
 with a flow run beside it.
 
 ## Make targets
