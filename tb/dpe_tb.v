@@ -1154,6 +1154,24 @@ module dpe_tb;
     integer released_cycle;
     begin
       released_cycle = cycle;
+      read_id_after_reset(8, errors);
+      if (errors == 0) begin
+        $display("error: an access in the first cycle after the core reset got OKAY, ERROR expected");
+        bench_fail;
+      end
+      $display("core reset: %0d ERROR responses during the release, OKAY %0d cycles after it",
+               errors, ahb_start_cycle - released_cycle);
+    end
+  endtask
+
+  // Reads ID until it gets OKAY, and fails after more than 'limit' ERROR
+  // responses
+  task read_id_after_reset;
+    input  integer limit;
+    output integer errors;
+    integer released_cycle;
+    begin
+      released_cycle = cycle;
       errors = 0;
       ahb_error = 1'b1;
       while (ahb_error) begin
@@ -1164,17 +1182,11 @@ module dpe_tb;
           $display("error: ID reads %h after the core reset", ahb_rdata);
           bench_fail;
         end
-        if (errors > 8) begin
+        if (errors > limit) begin
           $display("error: accesses still get ERROR %0d cycles after the core reset ended", cycle - released_cycle);
           bench_fail;
         end
       end
-      if (errors == 0) begin
-        $display("error: an access in the first cycle after the core reset got OKAY, ERROR expected");
-        bench_fail;
-      end
-      $display("core reset: %0d ERROR responses during the release, OKAY %0d cycles after it",
-               errors, ahb_start_cycle - released_cycle);
     end
   endtask
 
@@ -1345,27 +1357,6 @@ module dpe_tb;
     end
   endtask
 
-  // Reads ID until the core has left reset
-  task wait_core_ready;
-    integer tries;
-    begin
-      tries = 0;
-      ahb_error = 1'b1;
-      while (ahb_error) begin
-        ahb_transfer(1'b0, ADDR_ID, 32'h0, HSIZE_WORD, INJECT_NONE, 0);
-        tries = tries + 1;
-        if (tries > 12) begin
-          $display("error: accesses still get ERROR after 12 tries since a core reset");
-          bench_fail;
-        end
-      end
-      if (ahb_rdata != ID_VALUE) begin
-        $display("error: ID reads %h after a core reset", ahb_rdata);
-        bench_fail;
-      end
-    end
-  endtask
-
   // Core resets of 4 cycles swept in 250 ps steps across the write of the top
   // part of a word in each table, from its address phase to past its response. A write answered with OKAY must be in the
   // table after the reset. One answered with ERROR leaves the old word or the
@@ -1377,6 +1368,7 @@ module dpe_tb;
     integer part;
     integer okays;
     integer errors;
+    integer release_errors;
     reg         top_error;
     reg [15:0]  base;
     reg [127:0] mask;
@@ -1413,7 +1405,7 @@ module dpe_tb;
             end
           join
           top_error = ahb_error;
-          wait_core_ready;
+          read_id_after_reset(11, release_errors);
 
           word = 128'h0;
           for (part = 0; part < parts; part = part + 1) begin
@@ -1458,6 +1450,7 @@ module dpe_tb;
     integer base;
     integer hold;
     integer live;
+    integer release_errors;
     real    phase;
     begin
       live = 0;
@@ -1476,7 +1469,7 @@ module dpe_tb;
         exp_end = exp_ptr;
         #(hold * period_ns);
         rst_n = 1'b1;
-        wait_core_ready;
+        read_id_after_reset(11, release_errors);
         restore_registers;
         reg_write(ADDR_CTRL, 32'h1);
       end
