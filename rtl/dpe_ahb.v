@@ -61,15 +61,19 @@ module dpe_ahb (
   reg ready_q;
   reg error_q;
   reg pending;
+  reg wdata_take;
 
   // A transfer taken while the slave's own registers are still in reset gets
   // ERROR. Every term of launch is a register, so the load of the hold
   // registers and the set of the request are one decision at each edge.
+  // A write launches no earlier than the edge after the one that takes its
+  // data, so the leaf register has seen an hresetn assertion ahead of the
+  // data edge by then and holds the launch back.
   wire in_reset       = rst | rst_local[0];
   wire start          = ready_q & hsel & hready & htrans[1];
   wire bad_transfer   = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | core_reset | in_reset;
   wire handshake_idle = ~req & ~ack_sync & ~rst;
-  wire launch         = pending & handshake_idle & ~core_reset;
+  wire launch         = pending & handshake_idle & ~core_reset & ~wdata_take;
   wire complete       = req & ack_sync;
 
   //----------------------------------------------------------------------------
@@ -103,6 +107,15 @@ module dpe_ahb (
     end
   end
 
+  // wdata_take marks the first data-phase edge of a write that the core is to
+  // perform.
+  always @(posedge hclk) begin
+    if (rst_local[0])
+      wdata_take <= 1'b0;
+    else
+      wdata_take <= start & ~bad_transfer & hwrite;
+  end
+
   always @(posedge hclk) begin
     if (rst_local[0])
       pending <= 1'b0;
@@ -131,12 +144,22 @@ module dpe_ahb (
 
   reg [15:2] addr_stage;
   reg        write_stage;
+  reg [31:0] wdata_stage;
 
   always @(posedge hclk) begin
     if (start) begin
       addr_stage  <= haddr[15:2];
       write_stage <= hwrite;
     end
+  end
+
+  // hwdata is taken at the first data-phase edge of a write. An hresetn
+  // assertion ahead of that edge reaches the leaf register at it, which then
+  // holds the launch back, so data driven by a master in reset is never
+  // performed.
+  always @(posedge hclk) begin
+    if (wdata_take)
+      wdata_stage <= hwdata;
   end
 
   // The hold registers cross to clk. They load only with the rise of the
@@ -146,7 +169,7 @@ module dpe_ahb (
     if (launch) begin
       req_addr  <= addr_stage;
       req_write <= write_stage;
-      req_wdata <= hwdata;
+      req_wdata <= wdata_stage;
     end
   end
 

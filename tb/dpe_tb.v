@@ -39,6 +39,9 @@ module dpe_tb;
   localparam INJECT_AHB  = 1;
   localparam INJECT_CORE = 2;
 
+  // hwdata of a master in reset
+  localparam [31:0] MASTER_RESET_WDATA = 32'h0000_0AAA;
+
   localparam CFG_DEPTH   = 8192;
   localparam BEAT_DEPTH  = 16384;
   localparam POINT_DEPTH = 8192;
@@ -819,14 +822,17 @@ module dpe_tb;
       #(0.2);
     end
 
-    // data phase, with the address bus scrambled
+    // data phase, with the address bus scrambled; a master reset since the
+    // address phase drives nothing
     @(negedge hclk);
     #(0.2);
-    htrans = HTRANS_IDLE;
-    haddr  = ~req_addr;
-    hwrite = ~req_write;
-    hsize  = 3'b000;
-    hwdata = req_write ? req_data : ~req_data;
+    if (hresetn) begin
+      htrans = HTRANS_IDLE;
+      haddr  = ~req_addr;
+      hwrite = ~req_write;
+      hsize  = 3'b000;
+      hwdata = req_write ? req_data : ~req_data;
+    end
     first_error = 1'b0;
     done = 1'b0;
     waits = 0;
@@ -843,6 +849,11 @@ module dpe_tb;
         else
           rst_n = 1'b0;
         req_inject_at = -1;
+      end
+      else if (!hresetn) begin
+        // reset by the process of a master that resets asynchronously
+        ahb_lost = 1'b1;
+        done = 1'b1;
       end
       else if (hreadyout) begin
         done = 1'b1;
@@ -1757,6 +1768,138 @@ module dpe_tb;
     end
   endtask
 
+  // A master that resets asynchronously: at the hresetn assertion it drives
+  // IDLE and its reset value on hwdata, and abandons the transfer. hresetn
+  // falls in 0.25 ns steps from just after the address-phase edge of a write
+  // until a write completes ahead of the assertion, for AMP_MIN and for the
+  // top part of wiggling word 161, each after idle cycles (the handshake
+  // idle at the first data-phase edge) and right after another write (its
+  // acknowledge still high in the hclk synchronizer at that edge). The value
+  // read back after the release must be the old or the new one, and the new
+  // one after OKAY.
+  task sweep_ahb_reset_data;
+    integer kind;
+    integer step;
+    integer completed;
+    integer okays;
+    integer olds;
+    integer news;
+    integer plain_waits;
+    reg        table_write;
+    reg        delayed;
+    reg        lost;
+    reg [15:0] addr;
+    reg [63:0] old_value;
+    reg [63:0] new_value;
+    reg [63:0] value;
+    reg [63:0] amp_kept;
+    reg [63:0] wiggle_kept;
+    begin
+      amp_kept = {32'h0, reg_shadow[ADDR_AMP_MIN >> 2]};
+      reg_read(ADDR_WIGGLE + 8 * 161);
+      wiggle_kept[31:0] = ahb_rdata;
+      reg_read(ADDR_WIGGLE + 8 * 161 + 4);
+      wiggle_kept[63:32] = ahb_rdata;
+      for (kind = 0; kind < 4; kind = kind + 1) begin
+        table_write = kind >= 2;
+        delayed = kind % 2;
+        addr = table_write ? ADDR_WIGGLE + 8 * 161 + 4 : ADDR_AMP_MIN;
+        olds = 0;
+        news = 0;
+        okays = 0;
+        completed = 0;
+        value = table_write ? wiggle_kept : amp_kept;
+        for (step = -1; completed == 0; step = step + 1) begin
+          old_value = value;
+          new_value = {32'h5EED_0000 + step * 32'h0001_0203, 32'h0000_1F0F ^ (step * 32'h0000_0137)};
+          new_value = table_write ? new_value : new_value & {32'h0, reg_mask(ADDR_AMP_MIN)};
+          if (new_value == old_value || new_value[31:0] == MASTER_RESET_WDATA)
+            new_value[0] = ~new_value[0];
+
+          // the write before, or idle cycles for an idle handshake
+          if (table_write)
+            reg_write(addr - 4, new_value[31:0]);
+          else if (delayed)
+            reg_write(ADDR_RES_MAX, reg_shadow[ADDR_RES_MAX >> 2] ^ (step + 1));
+          if (!delayed)
+            repeat (8) @(posedge hclk);
+
+          // step -1 is the write without a reset; its wait cycles are
+          // reported
+          fork
+            ahb_transfer(1'b1, addr, table_write ? new_value[63:32] : new_value[31:0],
+                         HSIZE_WORD, INJECT_NONE, 0);
+            if (step >= 0) begin
+              wait (hsel && htrans == HTRANS_NONSEQ && haddr == addr);
+              @(posedge hclk);
+              #(0.05 + 0.25 * step);
+              if (req_pending) begin
+                hresetn = 1'b0;
+                hsel    = 1'b0;
+                htrans  = HTRANS_IDLE;
+                haddr   = 16'h0;
+                hwrite  = 1'b0;
+                hsize   = 3'b000;
+                hwdata  = MASTER_RESET_WDATA;
+              end
+            end
+          join
+          lost = ahb_lost;
+          if (step < 0)
+            plain_waits = ahb_waits;
+          if (!hresetn) begin
+            repeat (3) @(posedge hclk);
+            #(0.3);
+            hresetn = 1'b1;
+            repeat (4) @(posedge hclk);
+          end
+          if (!lost && step >= 0)
+            completed = completed + 1;
+
+          if (table_write) begin
+            reg_read(addr - 4);
+            value[31:0] = ahb_rdata;
+            reg_read(addr);
+            value[63:32] = ahb_rdata;
+          end
+          else begin
+            reg_read(addr);
+            value = {32'h0, ahb_rdata};
+          end
+          if (!lost && value != new_value) begin
+            $display("error: hresetn %0.2f ns after the address phase of the write of %h (%0s): OKAY, but it reads %h, %h written",
+                     0.05 + 0.25 * step, addr, delayed ? "after a write" : "after idle cycles", value, new_value);
+            bench_fail;
+          end
+          else if (value != new_value && value != old_value) begin
+            $display("error: hresetn %0.2f ns after the address phase of the write of %h (%0s) left %h, neither %h nor %h",
+                     0.05 + 0.25 * step, addr, delayed ? "after a write" : "after idle cycles", value, old_value, new_value);
+            bench_fail;
+          end
+          if (!lost)
+            okays = okays + 1;
+          else if (value == old_value)
+            olds = olds + 1;
+          else
+            news = news + 1;
+        end
+        if (olds == 0 || news == 0) begin
+          $display("error: the master reset sweep of %h (%0s) abandoned %0d writes with the old value and %0d with the new one",
+                   addr, delayed ? "after a write" : "after idle cycles", olds, news);
+          bench_fail;
+        end
+        $display("master reset sweep, %0s after %0s: %0d abandoned and not performed, %0d abandoned and performed, %0d OKAY; %0d wait cycles without a reset",
+                 table_write ? "wiggling word 161" : "AMP_MIN", delayed ? "a write" : "idle cycles", olds, news, okays, plain_waits);
+        if (table_write) begin
+          reg_write(addr - 4, wiggle_kept[31:0]);
+          reg_write(addr, wiggle_kept[63:32]);
+        end
+        else
+          reg_write(addr, amp_kept[31:0]);
+      end
+    end
+  endtask
+
   task test_ahb_reset;
     integer b0;
     integer b1;
@@ -1793,6 +1936,7 @@ module dpe_tb;
       sweep_register_write;
       sweep_table_write;
       sweep_ahb_release;
+      sweep_ahb_reset_data;
       reg_write(ADDR_RES_MAX, res_max);
 
       // Test mode takes hresetn past its synchronizer, so a long reset during
