@@ -176,8 +176,10 @@ Reset        While asserted and released                       First access afte
              An access in progress is abandoned without a      the first 4 rising edges of ``hclk`` after the
              response. The core performs it once if its        release gets the two-cycle ERROR and changes
              request had crossed, and otherwise not at all.    nothing. Transfers from the fifth edge on are
-             ``hreadyout`` is high and ``hresp`` low from      performed. An ``IDLE`` transfer gets a
-             the assertion to the release.                     zero-wait OKAY from the first edge on.
+             A write takes ``hwdata`` at its first data-phase  performed. An ``IDLE`` transfer gets a
+             edge and is not performed if ``hresetn`` falls    zero-wait OKAY from the first edge on.
+             before that edge. ``hreadyout`` is high and
+             ``hresp`` low from the assertion to the release.
 ===========  ================================================  ===============================================
 
 4 Port budgets

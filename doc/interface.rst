@@ -219,10 +219,11 @@ An access gets an ERROR response, and changes nothing, in each of these cases:
 
 Register reads never have side effects. ``CTRL`` and ``STATUS`` can be written at
 any time. Every access is completed with wait states while it crosses to the core
-clock, typically 6 ``hclk`` cycles for a register read. A table access is
-answered 3 core cycles after the core performs it, a read with its data and a
-write once the SRAM has taken the word. A write that completes
-with OKAY returns zero on ``hrdata``. ``IDLE`` and ``BUSY`` transfers get a
+clock, typically 6 ``hclk`` cycles for a register read and 7 for a register
+write, whose request rises one edge after its write data is taken. A table
+access is answered 3 core cycles after the core performs it, a read with its
+data and a write once the SRAM has taken the word. A write that completes with
+OKAY returns zero on ``hrdata``. ``IDLE`` and ``BUSY`` transfers get a
 zero-wait OKAY response. An ERROR response takes two cycles, as AHB-Lite requires.
 
 5.3 Enable and abort
@@ -272,9 +273,11 @@ Reset          Effect
                ``hresp`` low from the assertion to the release. An access in progress is
                abandoned without a response. If its request had reached the core, the core
                performs it once with its own address and data, otherwise not at all. A
-               transfer with its address phase on one of the first 4 rising edges of ``hclk``
-               after the release gets ERROR and changes nothing. Transfers from the fifth
-               edge on are performed.
+               write takes ``hwdata`` at the first ``hclk`` edge of its data phase only, and
+               is not performed if ``hresetn`` is asserted before that edge. A transfer
+               with its address phase on one of the first 4 rising edges of ``hclk`` after
+               the release gets ERROR and changes nothing. Transfers from the fifth edge on
+               are performed.
 =============  ================================================================================
 
 An access that the core performs just before its own reset can be answered with

@@ -79,7 +79,9 @@ synchronizer output, which rises at the assertion of ``rst_n``. The AHB
 slave's response registers take ``hresetn`` itself as their synchronous reset,
 and ``hreadyout`` and ``hresp`` are forced to OKAY while it is low. AHB-Lite
 releases ``hresetn`` synchronously to ``hclk``, so these registers answer a
-transfer on the first edge after the release (section 8).
+transfer on the first edge after the release (section 8). The AHB slave takes
+``hwdata`` only at the first data-phase edge of a write, so data that a master
+drives in reset is never performed (section 8).
 
 The synchronized reset reaches the control flops through a register tree. The
 top level holds one leaf register for each unit, and each unit registers its
@@ -532,20 +534,25 @@ takes it.
 8 Register access
 =================
 
-The AHB slave (``dpe_ahb``) captures address, direction and write data into hold
-registers, raises the request and holds ``hreadyout`` low until the acknowledge
-returns. The core side (``dpe_regs``) performs the access in the cycle after the
-synchronized request rises, decides the response, and raises the acknowledge
-with the read data and response held. The access rules are in the interface
+The AHB slave (``dpe_ahb``) takes address and direction at the address phase
+and ``hwdata`` at the first data-phase edge of a write, copies them into hold
+registers as it raises the request, and holds ``hreadyout`` low until the
+acknowledge returns. The core side (``dpe_regs``) performs the access in the
+cycle after the synchronized request rises, decides the response, and raises
+the acknowledge with the read data and response held. The access rules are in the interface
 document, section 5.2.
 
 The hold registers have no reset and load only while the handshake is idle:
 request low, synchronized acknowledge low, and the leaf register of the
-``hclk`` reset tree low. The load enable and the set of the request are made of
-registers alone, so at each ``hclk`` edge either every hold register loads and
-the request rises, or none loads and the request stays low. An assertion of
-``hresetn`` reaches them only through the leaf register, which clears the
-request one edge later. A request raised before an AHB reset reaches the core
+``hclk`` reset tree low. A write loads them no earlier than the edge after its
+first data-phase edge, where its data was taken. The load enable and the set of
+the request are made of registers alone, so at each ``hclk`` edge either every
+hold register loads and the request rises, or none loads and the request stays
+low. An assertion of ``hresetn`` reaches them only through the leaf register,
+which clears the request one edge later. An assertion before the first
+data-phase edge of a write is in the leaf register by the next edge, so that
+write is never launched, and one after it leaves the write with the data taken
+at that edge. A request raised before an AHB reset reaches the core
 within 3 core cycles, and the leaf register blocks loads for at least 4
 ``hclk`` cycles (10 ns), so the core reads the address and data before any later
 load. The AHB side raises a new request only after the synchronized acknowledge

@@ -87,7 +87,7 @@ reason = "request and acknowledge of the four-phase register handshake, and the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
-reason = "loaded only at the edge where the request rises, by a load enable made of registers alone, and held until the next launch, which waits for the request and the synchronized acknowledge to be low; read by the core at the rise of the synchronized request"
+reason = "loaded only at the edge where the request rises, by a load enable made of registers alone, and held until the next launch, which waits for the request and the synchronized acknowledge to be low and, for a write, comes no earlier than the edge after the one that takes hwdata into wdata_stage; read by the core at the rise of the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
