@@ -62,11 +62,53 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# With timing met, every port buffered and every port register near the mean
-# clock arrival, the routed database goes on as it is
+# Pins over their Liberty slew limit at any corner, from the timer's report.
+# A line of the report that is neither a header nor a violation stops the ECO.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^(Pin\s+Limit|-+$|Scene|Corner)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            error "eco_apply: cannot read '$line' in the slew report"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Drivers of the nets that hold those pins
+proc slew_drivers {pins} {
+    set drivers {}
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "eco_apply: no pin $name"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    return [dict values $drivers]
+}
+
+set slew_pins [slew_violators]
+set slew_cells [slew_drivers $slew_pins]
+foreach inst $slew_cells {
+    puts "eco_apply: [llength $slew_pins] pins over the slew limit, driver [$inst getName]"
+}
+
+# With timing met, every port buffered, every port register near the mean
+# clock arrival and no slew over its limit, the routed database goes on as it is
 if {!$hold_miss && [sta::worst_slack_cmd max] >= 0 && ![llength $bare_ports]
-    && ![llength $early_registers]} {
-    puts "eco_apply: timing met at every corner, every scan port buffered and no early port register, no edit"
+    && ![llength $early_registers] && ![llength $slew_pins]} {
+    puts "eco_apply: timing met at every corner, every scan port buffered, no early port register and no slew over its limit, no edit"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     exit 0
 }
@@ -122,6 +164,26 @@ foreach {name skew} $early_registers {
 }
 if {$skew_buffers} {
     set hold_miss 1
+}
+
+# Slew: the driver of a net over the limit takes its low-Vt twin, which has the
+# same footprint. A slew still over the limit after that stops the ECO.
+foreach inst $slew_cells {
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_R$} [$master getName] _ASAP7_75t_L twin]} {
+        error "eco_apply: slew driver [$inst getName] is [$master getName], which has no low-Vt twin here"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts "eco_apply: [$inst getName] [$master getName] -> $twin for slew"
+}
+if {[llength $slew_cells]} {
+    set left [slew_violators]
+    if {[llength $left]} {
+        error "eco_apply: [llength $left] pins still over the slew limit, first [lindex $left 0]"
+    }
+    if {[sta::worst_slack_cmd min] < 0} {
+        set hold_miss 1
+    }
 }
 
 # Setup by threshold voltage and size
