@@ -12,40 +12,40 @@ edges on M4 and M5, and the supply pins are M7 straps over the core. The ports,
 registers and word formats are given in the interface document (Hipped-DPE
 depth engine: interface).
 
-The block is signed off at R15, release 1.2. Run R15 builds it from a clean
-checkout to the routed database with no router violation and meets setup
-before any ECO, and its routed ECO finds nothing to change. S15 is the full
-sign-off of R15's database with extracted parasitics. Every figure in this
-document names its source: S15, R15, or the views of R15. The main figures of
-S15 are listed in the following table, with those of release 1.1 (S12E, equal
-to those of its release build R13).
+The block is signed off at R18, release 1.2.1. Run R17 builds it from a
+clean checkout to the routed database with no router violation and meets setup
+before any ECO, and its routed ECO changes one scan flop to its low-Vt twin
+for a slew limit. S17 is the full sign-off of R17's database after that ECO,
+with extracted parasitics, and R18, the release build from a clean checkout,
+repeats it. The main figures of S17 are listed in the following table, with
+those of S15 (release 1.2, equal to those of its release build R16).
 
 =================================  ====================================  ======================================
-Figure                             S15                                   Release 1.1
+Figure                             S17                                   S15, release 1.2
 =================================  ====================================  ======================================
-setup slack, ``func``, SS / TT     +21.2 / +231.5 ps                     +2.2 / +213.0 ps
-hold slack, FF / TT / SS           +9.7 / +15.7 / +16.2 ps               +2.2 / +8.9 / +5.3 ps
-setup slack, ``shift``, SS         +7.47 ns                              +7.47 ns
-``clk`` mean arrival, SS           256.5 ps                              259.1 ps
-``clk`` skew / worst slew at TT    67.8 ps / 56.9 ps                     72.1 ps / 52.4 ps
-port register skew, SS             23.0 ps, none over 50 ps              27.1 ps, none over 50 ps
-placed cells / cell area           55,313 / 8,053.9 um2                  56,103 / 8,120.3 um2
-wire length                        302,804 um                            307,207 um
-workload power                     67.2 mW, 51.7 mW of it SRAM           67.7 mW, 51.7 mW of it SRAM
+setup slack, ``func``, SS / TT     +11.4 / +189.5 ps                     +21.2 / +231.5 ps
+hold slack, FF / TT / SS           +9.1 / +22.3 / +23.4 ps               +9.7 / +15.7 / +16.2 ps
+setup slack, ``shift``, SS         +7.43 ns                              +7.47 ns
+``clk`` mean arrival, SS           268.5 ps                              256.5 ps
+``clk`` skew / worst slew at TT    60.4 ps / 49.8 ps                     67.8 ps / 56.9 ps
+port register skew, SS             37.9 ps, none over 50 ps              23.0 ps, none over 50 ps
+placed cells / cell area           55,812 / 8,106.5 um2                  55,313 / 8,053.9 um2
+wire length                        310,877 um                            302,804 um
+workload power                     67.1 mW, 51.7 mW of it SRAM           67.2 mW, 51.7 mW of it SRAM
                                    estimates                             estimates
 static drop                        1.18% (8.3 mV)                        1.18% (8.3 mV)
 DRC / LVS                          pass / pass                           pass / pass
-clock domain crossings             142                                   139
+clock domain crossings             141                                   142
 =================================  ====================================  ======================================
 
 The bench passes on the RTL and on the synthesized and routed netlists of
-R15 (S15 bench and gatesim).
+R17 (S17 bench and gatesim).
 
-Release 1.2 keeps the ports, pins, outline, macros, clock tree design and
-function of 1.1, and changes the reset behaviour at the ports (section 3.2).
-The insertion delay of ``clk`` changes by -2.6 ps at SS, -2.9 ps at TT and
--2.9 ps at FF, within the spread of the port registers, and the hand-off
-constraints of section 8.3 carry the new reference arrivals.
+Release 1.2.1 keeps the ports, pins, outline, macros, clock tree design and
+function of 1.2, and changes only when a write takes ``hwdata`` (section
+3.2). The figures of the later sections that name R15, S15 or the views of
+R15 were not measured again on the layout of R17, and where they differ from
+the table above, the table holds for release 1.2.1.
 
 2 Pins
 ======
@@ -234,28 +234,29 @@ the clock pin, with the clock arrival at the reference register added as a
 plain number. At an input the late arrival is added to the ``-max`` delay and
 the early arrival to the ``-min`` delay, and at an output they are taken off.
 The arrivals are given in the header of each hand-off SDC and are listed in the
-following table for the views of R15, in ps.
+following table for the views of R18, in ps.
 
 ========  ======  =====  =====  =====  =====================================================================
 Clock     Corner  Mean   Early  Late   Reference register clock pin
 ========  ======  =====  =====  =====  =====================================================================
-``clk``   slow    256.5  235.5  277.6  ``u_regs.g_config[716].value$_SDFFE_PP0P_/CLK``
-``hclk``  slow    75.1   68.1   82.2   ``u_sync_core_reset.q$_DFF_P_/CLK``
-``clk``   fast    168.6  155.9  181.3  ``u_regs.g_config[130].value$_SDFFE_PP0P_/CLK``
-``hclk``  fast    47.2   43.0   51.3   ``u_ahb.req_addr[4]$_DFFE_PP_/CLK``
+``clk``   slow    268.5  246.2  290.9  ``u_regs.g_config[494].value$_SDFFE_PP0P_/CLK``
+``hclk``  slow    84.6   76.0   92.1   ``u_ahb.addr_stage[2]$_DFFE_PP_/CLK``
+``clk``   fast    177.1  162.2  192.0  ``u_depth.u_input.beat1_data[59]$_DFF_P_/CLK``
+``hclk``  fast    54.4   48.8   58.7   ``u_ahb.wdata_stage[15]$_DFFE_PP_/CLK``
 ========  ======  =====  =====  =====  =====================================================================
 
 The block's constraints chose these reference registers in the view sessions on
-R15's routed database, and they are the same in ``func`` and ``shift``. At the
+R18's routed database, and they are the same in ``func`` and ``shift``. At the
 slow corner, for example, the 400 ps budget of the tap stream becomes an input
-delay of 677.6 ps (``-max``) and 235.5 ps (``-min``) from the ``clk`` edge at
+delay of 690.9 ps (``-max``) and 246.2 ps (``-min``) from the ``clk`` edge at
 the pin, and the 450 ps budget of the point stream becomes an output delay of
-172.4 ps (``-max``) and -235.5 ps (``-min``). In release 1.1 the late
-arrival was 281.0 ps at slow and 184.9 ps at fast.
+159.1 ps (``-max``) and -246.2 ps (``-min``). In release 1.2 the late
+arrival was 277.6 ps at slow and 181.3 ps at fast, and in release 1.1 281.0
+and 184.9 ps.
 
 The mean arrival differs by corner, so the resolved delays do too, and every
 hand-off SDC serves one corner only. Read with the libraries of the other
-corner, it would move the ``clk`` budgets by up to 96.3 ps, the difference of
+corner, it would move the ``clk`` budgets by up to 98.9 ps, the difference of
 the late arrivals.
 
 5 Streams
@@ -330,10 +331,11 @@ assumed values. The logic takes 15.56 mW of it, the clock network
 
 ``make views`` writes the hand-off views of the ECO result under
 ``build/views`` and reads every view back once (section 8.5). Another routed
-database can be given as ``VIEWS_DB``. The figures of this section are those of
-the views of R15, except the spread of the clock-to-output and the driver
-delays into the port nets in section 8.4, which were measured on the views of
-R12E and not again. The views are listed in the following table.
+database can be given as ``VIEWS_DB``. The model comparisons, the probes and
+the read-backs of this section are those of the views of R18; the other
+figures are those of the views of R15, and the spread of the clock-to-output
+and the driver delays into the port nets in section 8.4 were measured on the
+views of R12E and not again. The views are listed in the following table.
 
 =================  ========================  ========================  ===============================================
 View               File                      Corner or mode            Content
@@ -423,7 +425,7 @@ the ``hclk`` chain and is timed against ``clk``, a crossing bounded by
 ``set_max_delay -ignore_clock_latency``. Under that bound the timer leaves the
 reference arrival out of an output delay, which a plain number cannot do. The
 standalone SDC therefore gives ``scan_out[15]`` more setup time, by the late
-arrival (277.6 ps at slow, 181.3 ps at fast in the views of R15). The header of
+arrival (290.9 ps at slow, 192.0 ps at fast in the views of R18). The header of
 every file notes this. The ``scan_in`` inputs under the same bounds
 agree.
 
@@ -520,15 +522,15 @@ minus flat slack in ps, so a negative difference is pessimistic.
 Group         Check                  Ports  Slow              Fast
 ============  =====================  =====  ================  ================
 Tap stream    setup                  75     -1.3 to -1.0      -1.2 to -1.0
-Tap stream    hold                   75     -1.6 to -0.8      -1.1 to -0.8
+Tap stream    hold                   75     -1.5 to -0.7      -1.1 to -0.8
 Tap stream    clock-to-output late   1      -1.0              -1.0
 Tap stream    clock-to-output early  1      -1.0              -1.0
 Point stream  clock-to-output late   57     -1.0              -1.0
 Point stream  clock-to-output early  57     -1.0              -1.0
-AHB           setup                  55     -1.2 to -1.0      -1.2 to -1.0
-AHB           hold                   55     -1.4 to -0.8      -1.3 to -0.8
+AHB           setup                  55     -1.3 to -1.0      -1.2 to -1.0
+AHB           hold                   55     -1.1 to -0.8      -1.3 to -0.8
 AHB           clock-to-output late   34     -1.0              -1.0
-AHB           clock-to-output early  34     -1.1 to -1.0      -1.0
+AHB           clock-to-output early  34     -1.0              -1.0
 ============  =====================  =====  ================  ================
 
 The differences lie at the guard of 1 ps, within the interpolation of the
@@ -537,14 +539,14 @@ tables. The ports without a timed path in ``func`` (``htrans[0]`` and
 interpolate. ``make views-probes`` runs the same comparison at four conditions
 off the sweep points, with the standalone ``func`` SDC changed only in the
 driving cell of every input or the load of every output, and every functional
-arc stayed on the pessimistic side on the views of R15:
+arc stayed on the pessimistic side on the views of R18:
 
 ==========  ==========================  ========  ================
 Corner      Driving cell                Load      Model minus flat
 ==========  ==========================  ========  ================
-slow        ``BUFx12_ASAP7_75t_R``      10 fF     -1.8 to -0.5 ps
-slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -4.0 to -0.8 ps
-slow        ``BUFx2_ASAP7_75t_R``       30 fF     -1.9 to -0.1 ps
+slow        ``BUFx12_ASAP7_75t_R``      10 fF     -2.1 to -0.6 ps
+slow        ``HB2xp67_ASAP7_75t_R``     10 fF     -3.6 to -0.8 ps
+slow        ``BUFx2_ASAP7_75t_R``       30 fF     -1.9 to -0.2 ps
 fast        ``BUFx12_ASAP7_75t_R``      30 fF     -1.8 to -0.2 ps
 ==========  ==========================  ========  ================
 
@@ -562,7 +564,7 @@ to the SoC (run record of release 1.0.1).
 
 ``make views`` reads each view back once with the tool named in the following
 table and fails on the first view that does not pass. Every read passed for the
-views of R15.
+views of R18.
 
 ===================  ========  ================================================
 View                 Tool      Check

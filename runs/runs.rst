@@ -68,13 +68,21 @@ R15   c033a13   glob. route  3      +15.2     0.0       +16.0      0         n/a
 R15   c033a13   det. route   3      +21.2     0.0       +0.5       0         0    8,054       release-1.2.rst
 R15   06a6eb7   ECO          3      +21.2     0.0       +9.7       0         0    8,054       release-1.2.rst
 R16   6967d23   ECO          3      +21.2     0.0       +9.7       0         0    8,054       release-1.2.rst
+R17   866367f   placement    3      -3.9      -10.1     -12.8      n/a       n/a  7,859       release-1.2.1.rst
+R17   866367f   clock tree   3      -4.1      -4.1      +16.0      n/a       n/a  n/a         release-1.2.1.rst
+R17   866367f   glob. route  3      +15.0     0.0       +16.0      0         n/a  n/a         release-1.2.1.rst
+R17   866367f   det. route   3      +11.4     0.0       +9.1       0         0    8,107       release-1.2.1.rst
+R17   a41222f   ECO          3      +11.4     0.0       +9.1       0         0    8,107       release-1.2.1.rst
+R18   8fb0d2f   ECO          3      +11.4     0.0       +9.1       0         0    8,107       release-1.2.1.rst
 ====  ========  ===========  =====  ========  ========  =========  ========  ===  ==========  =================
 
 The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
-R10E, R12E, R13, R9R, R6R, R14, R15 and R16 give the sign-off figures (``signoff run`` with
+R10E, R12E, R13, R9R, R6R, R14, R15, R16, R17 and R18 give the sign-off figures (``signoff run`` with
 extracted parasitics, slow corner for setup and fast corner for hold, both
 modes). The ECO of R15 made no edit, and its row gives S15, the sign-off of its
-database at commit 06a6eb7. The routed rows of R10, R12, R13 and R15 give the ECO stage's own
+database at commit 06a6eb7. The ECO of R17 at 866367f made no edit and its
+sign-off failed on slew; its ECO row gives S17, the sign-off after the ECO of
+commit a41222f, which swapped one flop to low Vt. The routed rows of R10, R12, R13, R15 and R17 give the ECO stage's own
 extraction of the routed database before the ECO; on R12 sign-off found a hold
 miss of 2.1 ps at SS on ``scan_in[10]`` that this extraction did not show
 (release 1.1 record, section 6), and R12E mended it.

@@ -13,9 +13,9 @@ Configuration and tables load through a 32-bit AHB-Lite slave on its own clock.
 The block `dpe` is one flat ASAP7 block at 1.0 GHz with eight SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-15.png" alt="Routed layout of run R15" width="440"> <img src="runs/clock-15.png" alt="Clock trees of run R15 over the floorplan" width="440">
+<img src="runs/route-17.png" alt="Routed layout of run R17" width="440"> <img src="runs/clock-17.png" alt="Clock trees of run R17 over the floorplan" width="440">
 
-The routed layout of R15, the build of release 1.2 (left, `make picture`),
+The routed layout of R17 after its ECO, the layout of release 1.2.1 (left, `make picture`),
 and its clock trees over the floorplan (right, `make picture-clock`): the
 `clk` trunk from the pin through a centre buffer to four hubs, the 27 clock
 gates at the centres of their registers, and the leaf trees below them.
@@ -30,47 +30,47 @@ hand-off views.
 
 ## Status
 
-Release 1.2 is **signed off**. It is commit 6967d23, built as R16: `make
-signoff` as one command from a clean clone of 6967d23 with an empty build
-folder and `HOME`, at the Makefile's 8 threads, in 1 h 23 min, ended in
+Release 1.2.1 is **signed off**. It is commit 8fb0d2f, built as R18: `make
+signoff` as one command from a clean clone of 8fb0d2f with an empty build
+folder and `HOME`, at the Makefile's 8 threads, in 1 h 31 min, ended in
 `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels,
-faults` with every own check passing (`make reset-paths` on all three levels
-among them). `make views` (20 min) and `make views-probes` then passed, and
-`signoff run signoff/dpe.toml --release` on R16 ended in `SIGNOFF PASS dpe:
-30 passed; not applicable: antenna, rebuilt, levels, faults`. R16 repeats R15
-and S15 in every figure of `runs/signoff.csv`, in the clock report, in the
-model comparisons and in both pictures, pixel for pixel (record
-`runs/release-1.2.rst`, section 7).
+faults` with every own check passing; its ECO made the same one swap. `make
+views` (21 min) and `make views-probes` then passed, and `signoff run
+signoff/dpe.toml --release` on R18 ended in `SIGNOFF PASS dpe: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`, with nothing left unrun. R18
+repeats S17 in every figure of `runs/signoff.csv`, in the clock report, the
+port skew, the clone and fanout lists and in both pictures, pixel for pixel.
 
-The layout was first built as R15, `make signoff` as one command from a clean
-clone of commit c033a13 (the mended RTL) with an empty build folder, at the
-Makefile's 8 threads, alone on the machine, in 1 h 31 min. The flow met setup at SS on the
-routed, extracted database before any ECO (+21.2 ps), and the ECO found nothing
-to do. The sign-off within it ran the bench of c033a13 and failed only its
-record check, because the excepted endpoints fell from 802 to 724 with the
-AHB reset logic; every own check passed. `signoff run signoff/dpe.toml
---record` on R15's database at commit 06a6eb7, which holds the bench tests of
-the four faults, ended in `SIGNOFF PASS dpe: 29 passed; not applicable:
-antenna, rebuilt, levels, faults, record` and wrote `runs/signoff.csv` (S15).
-`make reset-paths` passed on R15's RTL, synthesized netlist and routed
-database (record `runs/release-1.2.rst`).
+Release 1.2.1 mends one fault of release 1.2: a write abandoned by an
+`hresetn` assertion in its data phase could be performed with the data that
+the master drives while in reset. The AHB slave now takes `hwdata` into a
+register at the first data-phase edge of a write and launches the write no
+earlier than the next edge, so an assertion before that edge holds the launch
+back and one after it leaves the write with its own data (commit 866367f). A
+register write takes typically 7 `hclk` cycles, one more than before; reads
+are unchanged. The `ahb_reset` run of the bench sweeps the assertion across
+the data phase of a register write and a table write with a master that
+resets asynchronously. It fails on f8487b6, the last commit of release 1.2,
+and passes on the mended RTL and on its synthesized and routed netlists
+(record `runs/release-1.2.1.rst`).
 
-The four faults and their mends:
+The layout was built again as R17, `make signoff` as one command from a clean
+clone of 866367f with an empty build folder and `HOME`, at the Makefile's 8
+threads. It met setup at SS before any ECO (+11.4 ps) and its ECO made no
+edit, but its sign-off failed on the slew of one net (19 pins at 326.4 ps
+against 320 ps at SS, the QN net of an RVT scan-flop clone) and on its
+record. The ECO now mends a slew over the limit by the driver's low-Vt twin
+(commit a41222f). The ECO of R17 run again at a41222f swapped that one flop,
+and `make signoff` with `signoff run --record` on the result (S17) ended in
+`SIGNOFF PASS dpe: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record` with every own check passing, `make reset-paths` on the RTL,
+the synthesized netlist and the routed database among them, and wrote
+`runs/signoff.csv` (commit 8fb0d2f).
 
-- `s_axis_tready` and `pt_valid` stayed active for three `clk` edges after the
-  `rst_n` assertion. Both are now gated by the core reset synchronizer output.
-- A table write answered with OKAY could be lost to a core reset that came
-  just before the core took it. A table write is now answered after the SRAM
-  edge, from the delay line that reads use.
-- The `hresetn` assertion reached the 48 AHB request and hold flops as logic,
-  so one access could mix two. They now take the reset from one register.
-- Transfers on the first four `hclk` edges after an `hresetn` release got OKAY
-  and were not performed. They now get ERROR, and the slave's response
-  registers take `hresetn` itself, released synchronously to `hclk` as
-  AHB-Lite requires.
-
-Release 1.2 keeps the outline, the pins, the macros, the clock tree design and
-the function of 1.1 outside reset.
+Release 1.2.1 keeps the outline, the pins, the macros, the clock tree design
+and the function of 1.2 outside this reset case. No ECO script or patch serves
+the layout of 1.2 alone: the ECO is the flow's scripted stage (`make eco`), and
+on R15 it made no edit.
 
 ## Releases
 
@@ -83,6 +83,7 @@ views`. The releases are listed in the following table.
 | 1.0.1 | a5c82d4 | R9 (`make signoff` and `make views` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | design unchanged; early and late Liberty models at each corner, never optimistic against flat timing; every GDS layer named or listed; ECO route in one procedure; unit-coloured layout picture |
 | 1.1 | 77eed84 | R13 (`make signoff`, `make views` and `make views-probes` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `clk` tree designed from the floorplan (mean arrival 364.2 to 259.1 ps at SS), carry trees of cells on eight adders a lane, setup met before the ECO, 1,194 hold cells, logic power 16.07 mW, netlists independent of the checkout folder. The insertion delay falls by about 105 ps, so an SoC tree balanced to 1.0.1 must be balanced again (integration notes, section 3.1) |
 | 1.2 | 6967d23 | R16 (`make signoff`, `make views` and `make views-probes` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | four reset faults at the ports mended (RTL at c033a13): no beat or point after the `rst_n` assertion, a table write with OKAY is kept, the AHB request and hold flops take the `hresetn` assertion through one register, transfers after the `hresetn` release get ERROR or are performed. `hresetn` must be released synchronously to `hclk`, as AHB-Lite requires, and a table write takes 3 core cycles more. New layout: setup +21.2 ps, 1,047 hold cells, logic power 15.56 mW, reference arrivals 3 ps earlier (integration notes, section 4.2) |
+| 1.2.1 | 8fb0d2f | R18 (`make signoff`, `make views` and `make views-probes` from a clean checkout) | `signoff run --release`: `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | a write abandoned by `hresetn` in its data phase is performed with its own data or not at all, never with the data of a master in reset: `hwdata` is taken at the first data-phase edge and the write launched one edge later (RTL at 866367f), so a register write takes typically 7 `hclk` cycles. The ECO also mends a slew over the limit by the driver's low-Vt twin (a41222f). New layout: setup +11.4 ps, 942 hold cells, logic power 15.45 mW, `clk` mean arrival 268.5 ps at SS and reference arrivals 11 to 13 ps later than in 1.2 (integration notes, section 4.2) |
 
 The first build of release 1.1, R12 at commit b66fec9 with the ECO, sign-off
 and views of R12E run stage by stage on its routed database, named commit
@@ -106,60 +107,61 @@ before the freeze each answered a report: the lane score add and the minimum
 over the lanes each got a stage of their own after setup misses at sign-off
 (R1) and at global routing (R2). The freeze was lifted once, at commit
 c033a13, for the four reset faults of release 1.2 alone, each shown by a test
-that fails on 4e5359a. A later RTL change needs a reason from a report, a
+that fails on 4e5359a, and a second time, at commit 866367f, for the AHB write
+data under `hresetn` of release 1.2.1 alone, shown by a test that fails on
+f8487b6. A later RTL change needs a reason from a report, a
 review or a failing test. From the freeze on, coverage runs in CI with the
 bench and the mutants.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. R15 is
-`make signoff` as one command from a clean checkout of commit c033a13: the flow
+Each figure names the run that made it and the commit of that run. R17 is
+`make signoff` as one command from a clean checkout of commit 866367f: the flow
 to the routed database, the ECO, the sign-off run within it and the own
-checks. S15 is `signoff run --record` on R15's database at commit 06a6eb7,
-whose RTL, constraints and flow equal c033a13's and whose bench holds the tests
-of the four reset faults. R16, the release build of 1.2 from a clean checkout
-of commit 6967d23, gave every figure of this table that it measured alike. R13
-is the release build of 1.1 at commit 77eed84,
-and R9 that of 1.0.1 at commit a5c82d4, given where a target compares with
-them.
+checks. S17 is `make signoff` with `signoff run --record` on R17's database
+after the ECO was run again at commit a41222f, whose RTL, bench and
+constraints equal 866367f's. R18, the release build of 1.2.1 from a clean checkout of commit 8fb0d2f,
+gave every figure of this table that it measured alike. R15 is the build of release 1.2 at
+commit c033a13, R13 that of 1.1 at commit 77eed84, and R9 that of 1.0.1 at
+commit a5c82d4, given where a target compares with them.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | every bench run passes on the RTL and on the synthesized and routed netlists | S15 bench and gatesim, R15 | met |
-| Reset at the ports | no port accepts a transfer while the logic behind it is in reset (interface, section 5.4) | no beat or point at any `clk` edge after the `rst_n` assertion; a table write answered with OKAY is in the table; no path without a flip-flop from the `hresetn` assertion to the AHB request and hold flops; a transfer after an `hresetn` release is performed or gets ERROR | S15 bench (`core_reset`, `ahb_reset`) and gatesim; `make reset-paths` on R15 | met |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +21.2 ps at SS, +231.5 ps at TT | S15 slack, R15 | met |
-| Setup before the ECO | met at SS on the routed, extracted database | +21.2 ps (R13: +2.2 ps); the ECO made no edit | ECO stage extraction, R15 | met |
-| Hold | SS and FF, 8 ps uncertainty | +9.7 ps at FF, +15.7 ps at TT, +16.2 ps at SS | S15 slack, R15 | met |
-| AHB clock | 400 MHz, asynchronous | 142 crossings, structure proved but for the two entries taken on their reason (`hresetn` into the response registers, and test mode) | S15 crossings, R15 | met |
-| Modes | `func` and `shift` | both timed; shift setup slack 7.47 ns, hold as in func | S15 slack, R15 | met |
-| Clock insertion | mean `clk` register arrival at most 270 ps at SS | 256.5 ps at SS, 199.2 ps at TT, 168.6 ps at FF (R13: 259.1, 202.1, 171.5) | `make clock-report` and S15 clocks, R15 | met |
-| Port registers | within 50 ps of the mean arrival | 23.0 ps at SS, none over (R13: 27.1 ps); skew 67.8 ps, worst clock slew 56.9 ps | S15 clocks, R15 | met |
-| Hold cells | at most 2,000, hold margin 16 ps kept | 1,047 (R13: 1,194) | `make clock-report`, R15 | met |
-| Logic power | at least 10% below R9's 19.4 mW | 15.56 mW (19.9% below), of 67.2 mW on the workload with 51.7 mW of SRAM estimates; clock network 4.05 mW, 26.0% of the logic (R13: 3.95 mW, 24.6%) | S15 power, `make clock-report`, R15 | met |
-| Outline | frozen at RTL freeze, starting utilization at most 56.5% | die 187.326 x 125.280 um, 55.91% at the floorplan (R13: 56.08%) | R15 floorplan | met |
-| Layers | signals on M1 to M7 | routed on M2 to M7 | S15 routing, R15 | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S15 drc, lvs, routing, R15 | met |
-| Port buffers | a buffer at each switching port | every port | S15 electrical, R15 | met |
-| ECO scope | sizes and buffers only, cells in place | no edit; nothing added, moved, removed or resized | S15 frozen, R15 | met |
-| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S15 ir, R15 | met (estimate) |
-| Vt mix | SLVT at most 32% | SLVT 1.52% of 55,218 cells (RVT 13.43%, most of them the scan flops of section 2.4 of the specification) | `make vt-mix` on R15 | met |
-| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 123 clones of 99 flops from placed timing | `make fanout` on R15 (excerpts `runs/fanout.txt` and `runs/clones.txt`) | met |
-| Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` in `make signoff`, R15 (excerpt `runs/latency.txt`) | met |
-| Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `make latency` in `make signoff`, R15 | met |
-| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S15 bench | met |
-| Frame clear | 512 x 424 within 1 ms | 0.870 ms to the last point | `make latency` in `make signoff`, R15 | met |
-| Scan | 16 chains, shift through every chain | 15 chains of 519 flops on clk, 104 on hclk, all shift | `make scan-shift` on R15 | met |
-| Reset | no control output unknown after reset | none unknown | `make reset-x` in `make signoff`, R15 | met |
-| Floorplan | pin sides, keep-outs, macro orientation, chains, layers | all pass | `make check-floorplan` on R15's placement | met |
-| Size | about 50,000 placed cells | 53,565 placed before the tree, 55,313 routed (R13: 56,103 routed) | R15 placement, S15 | recorded |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S15 mutants | met |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.16% branches | S15 coverage | met |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass | S15 equiv and rtl, R15 | met |
+| Function | bit-exact to the reference model | every bench run passes on the RTL and on the synthesized and routed netlists | S17 bench and gatesim, R17 | met |
+| Reset at the ports | no port accepts a transfer while the logic behind it is in reset (interface, section 5.4) | no beat or point at any `clk` edge after the `rst_n` assertion; a table write answered with OKAY is in the table; no path without a flip-flop from the `hresetn` assertion to the AHB request and hold flops; a transfer after an `hresetn` release is performed or gets ERROR; a write abandoned by `hresetn` in its data phase is performed with its own data or not at all, never with the data of a master in reset (294 assertions, 0.25 ns apart) | S17 bench (`core_reset`, `ahb_reset`) and gatesim; `make reset-paths` on R17 | met |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps at SS, +189.5 ps at TT | S17 slack, R17 | met |
+| Setup before the ECO | met at SS on the routed, extracted database | +11.4 ps (R15: +21.2 ps); the ECO swapped one flop to low Vt for slew and changed no timing | ECO stage extraction, R17 | met |
+| Hold | SS and FF, 8 ps uncertainty | +9.1 ps at FF, +22.3 ps at TT, +23.4 ps at SS | S17 slack, R17 | met |
+| AHB clock | 400 MHz, asynchronous | 141 crossings, structure proved but for the two entries taken on their reason (`hresetn` into the response registers, and test mode) | S17 crossings, R17 | met |
+| Modes | `func` and `shift` | both timed; shift setup slack 7.43 ns, hold as in func | S17 slack, R17 | met |
+| Clock insertion | mean `clk` register arrival at most 270 ps at SS | 268.5 ps at SS, 209.1 ps at TT, 177.1 ps at FF (R15: 256.5, 199.2, 168.6) | `make clock-report` and S17 clocks, R17 | met, 1.5 ps to spare |
+| Port registers | within 50 ps of the mean arrival | 37.9 ps at SS, none over (R15: 23.0 ps); skew 60.4 ps, worst clock slew 49.8 ps | S17 clocks, R17 | met |
+| Hold cells | at most 2,000, hold margin 16 ps kept | 942 (R15: 1,047) | `make clock-report`, R17 | met |
+| Logic power | at least 10% below R9's 19.4 mW | 15.45 mW (20.5% below), of 67.1 mW on the workload with 51.7 mW of SRAM estimates; clock network 3.82 mW, 24.7% of the logic (R15: 4.05 mW, 26.0%) | S17 power, `make clock-report`, R17 | met |
+| Outline | frozen at RTL freeze, starting utilization at most 56.5% | die 187.326 x 125.280 um, 56.20% at the floorplan (R15: 55.91%) | R17 floorplan | met |
+| Layers | signals on M1 to M7 | routed on M2 to M7 | S17 routing, R17 | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass, no router violation | S17 drc, lvs, routing, R17 | met |
+| Port buffers | a buffer at each switching port | every port | S17 electrical, R17 | met |
+| ECO scope | sizes and buffers only, cells in place | one flop swapped to its low-Vt twin of the same footprint; nothing added, moved or removed | S17 frozen, R17 | met |
+| IR drop | 3% per rail | 1.18% (8.3 mV), an estimate on typical-only SRAM views | S17 ir, R17 | met (estimate) |
+| Vt mix | SLVT at most 32% | SLVT 1.45% of 55,717 cells (RVT 13.45%, most of them the scan flops of section 2.4 of the specification) | `make vt-mix` on R17 | met |
+| Flop fanout | at most 32 sinks in the routed block | 32 at most, after 126 clones of 101 flops from placed timing | `make fanout` on R17 (excerpts `runs/fanout.txt` and `runs/clones.txt`) | met |
+| Depth latency | at most 40 cycles | 38 cycles, every pixel | `make latency` in S17 (excerpt `runs/latency.txt`) | met |
+| Point latency | one row plus at most 16 cycles | one row plus 14 cycles | `make latency` in S17 | met |
+| Throughput | 4.0 cycles per pixel at most (locked) | 4.000 sustained over three frames | S17 bench | met |
+| Frame clear | 512 x 424 within 1 ms | 0.870 ms to the last point | `make latency` in S17 | met |
+| Scan | 16 chains, shift through every chain | 15 chains of 519 or 520 flops on clk, 139 on hclk, all shift | `make scan-shift` on R17 | met |
+| Reset | no control output unknown after reset | none unknown | `make reset-x` in S17 | met |
+| Floorplan | pin sides, keep-outs, macro orientation, chains, layers | all pass | `make check-floorplan` on R17's placement | met |
+| Size | about 50,000 placed cells | 54,153 placed before the tree, 55,812 routed (R15: 55,313 routed) | R17 placement, S17 | recorded |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | S17 mutants | met |
+| Coverage | 90% of lines and branches | 99.54% lines, 98.38% branches | S17 coverage | met |
+| Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass | S17 equiv and rtl, R17 | met |
 | Carry trees | equal to the stock adders | 67 modules proved (`make carry-equiv`) | CI, b66fec9 | met |
 | Netlist names | no path in any name; two folders give equal netlists | equal byte for byte at commits 72aadb4 and 77eed84 (before: 720 lines differ); not taken again for 1.2 | record `runs/release-1.1.rst`, sections 4 and 9 | met at 1.1 |
-| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; models -1.6 to -0.8 ps (slow) and -1.3 to -0.8 ps (fast) against flat timing, never optimistic; four conditions off the sweep (`make views-probes`) -4.0 to -0.1 ps | `make views` and `make views-probes` on R15 | met |
-| Rebuild | `make signoff` and `make views` from a clean checkout | `make signoff` as one command in 1 h 23 min from a clean checkout of the release commit, then `make views` in 20 min and `make views-probes`, each passing, with R15's figures | R16, 6967d23 | met |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `make signoff` and `signoff run --release`, R16 at 6967d23 (S15 at 06a6eb7 gave every figure alike) | met |
+| Views | GDS, LEF, netlists, SPEF, Liberty and SDC by mode, read back | all written and read back; models -1.5 to -0.7 ps (slow) and -1.3 to -0.8 ps (fast) against flat timing, never optimistic; four conditions off the sweep (`make views-probes`) -3.6 to -0.2 ps | `make views` and `make views-probes` on R18 | met |
+| Rebuild | `make signoff` and `make views` from a clean checkout | `make signoff` as one command in 1 h 31 min from a clean checkout of the release commit, then `make views` in 21 min and `make views-probes`, each passing, with S17's figures | R18, 8fb0d2f | met |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS dpe: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `make signoff` and `signoff run --release`, R18 at 8fb0d2f (S17 at a41222f gave every figure alike) | met |
 
 ## Open items and known weaknesses
 
@@ -167,19 +169,24 @@ them.
   model (31.9 ohm/um, fitted to R3's leaf wires) overstates the long trunk
   wires. The balance of every branch raised the mean arrival by 9 ps there and
   by 62 ps at sign-off (R10: 197.1 ps with only the free branches balanced;
-  R12E: 259.1 ps; R15: 256.5 ps). The mean still meets its target, but part of
-  the insertion delay pays for skew that the estimate invented. The clock
+  R12E: 259.1 ps; R15: 256.5 ps; R17: 268.5 ps). The mean still meets its
+  target, with 1.5 ps to spare on R17, but part of the insertion delay pays
+  for skew that the estimate invented. Why R17's mean is 12.0 ps above R15's
+  on the same tree scripts was not traced. The clock
   power was not measured on R10, whose sign-off stopped on its netlist.
-- 7,427 scan flops of R15 are RVT, so that a hop from QN to the next SI covers
-  its hold without a delay cell. They were chosen by 60 ps of setup slack at
-  the tree stage; the repair after global route turns back any that a path
-  needs.
+- 7,496 cells of R17 are RVT, most of them scan flops, so that a hop from QN
+  to the next SI covers its hold without a delay cell. They were chosen by
+  60 ps of setup slack at the tree stage; the repair after global route turns
+  back any that a path needs, but nothing before sign-off looked at their
+  slew. On R17 one RVT clone with 18 loads drove its net 6.4 ps over the slew
+  limit at SS, which only sign-off found; the ECO now swaps such a driver to
+  its low-Vt twin, and stops where that is not enough.
 - The trunk nets (root, centre, hubs) carry no non-default rule, and the
   three late gates hang from the centre net by long wires.
 - The worst setup path before the ECO of R10 ran through a 16-stage MAJ compare
   in the unwrap unit (`lower_q`), which keeps the stock map; R12 and R13 met
   setup with the 15 ps margin of the repair after global route instead, and
-  R15 with 21.2 ps to spare on another path.
+  R15 and R17 with 21.2 and 11.4 ps to spare on other paths.
 - The AHB slave's response registers take `hresetn` as a synchronous reset
   and rely on its release coming synchronously to `hclk`, as AHB-Lite
   requires. The sign-off command takes this crossing on its written reason
@@ -188,6 +195,19 @@ them.
 - The race of the `hresetn` assertion into the AHB request and hold flops is
   tested by structure (`make reset-paths`: no path without a flip-flop), not
   by a simulation with delays, which no bench here runs.
+- An `hresetn` assertion within the setup window of the first data-phase edge
+  of a write races `hwdata` into `wdata_stage` against the reset synchronizer
+  into the leaf register: if the data register takes the master's reset value
+  and the leaf register misses the assertion, that value is performed. No
+  analysis compares the master's `hwdata` path with the block's reset path,
+  and the zero-delay bench cannot show the race.
+- The figures of the integration notes outside section 1, the reset table,
+  the reference arrivals (section 4.2) and the model comparisons (section 8)
+  are those of R15 and its views, named so, and were not measured again on
+  the layout of release 1.2.1.
+- A register write takes typically 7 `hclk` cycles since release 1.2.1, one
+  more than a read, because the write is launched one edge after its data is
+  taken.
 - The bench runs at 3 lanes only. The idle-abort time at 4 lanes in the
   interface (43 core cycles) comes from a simulation of the RTL at `LANES = 4`
   that is not part of the project.
@@ -243,7 +263,7 @@ lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, the reset-path check of the RTL and
 the synthesized netlist, `signoff run --early` on the placed
 database, the floorplan and scan check, and the fanout and Vt checks. From a
-clean clone of commit 6967d23 with an empty `HOME` it passed in 13 min 58 s,
+clean clone of commit 8fb0d2f with an empty `HOME` it passed in 11 min 39 s,
 with a flow run beside it.
 
 ## Make targets
