@@ -66,6 +66,7 @@
       "+test=stalls",
       "+test=tables",
       "+test=corners",
+      "+test=far",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=framing",

@@ -57,6 +57,7 @@ module dpe_tb;
   localparam CASE_TABLES   = 2;
   localparam CASE_CORNERS  = 3;
   localparam CASE_SMALL    = 4;
+  localparam CASE_FAR      = 5;
 
   // Bounds of the specification, sections 4 and 6.2
   localparam POINT_STAGE_MAX = 12;
@@ -196,6 +197,11 @@ module dpe_tb;
           $readmemh("tests/cases/corners/cfg.hex", cfg_mem);
           $readmemh("tests/cases/corners/beats.hex", beat_mem);
           $readmemh("tests/cases/corners/points.hex", point_mem);
+        end
+        CASE_FAR: begin
+          $readmemh("tests/cases/far/cfg.hex", cfg_mem);
+          $readmemh("tests/cases/far/beats.hex", beat_mem);
+          $readmemh("tests/cases/far/points.hex", point_mem);
         end
         default: begin
           $readmemh("tests/cases/small/cfg.hex", cfg_mem);
@@ -2506,6 +2512,8 @@ module dpe_tb;
       which = CASE_TABLES;
     else if (test_name == "corners")
       which = CASE_CORNERS;
+    else if (test_name == "far")
+      which = CASE_FAR;
     else if (test_name == "core_reset" || test_name == "ahb_reset" || test_name == "framing"
              || test_name == "ahb_errors" || test_name == "abort" || test_name == "idle_end"
              || test_name == "disable")
