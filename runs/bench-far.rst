@@ -76,16 +76,28 @@ and the bench's run list (``design.json``), so the layout of release 1.2.1
 everything but the new run. ``.ci/run`` from a clean clone of 6db9ec8 with an
 empty ``HOME`` passed in 22 min 27 s, with a flow run beside it.
 
-The new run has not yet run on the synthesized and routed netlists
-(``gatesim``), which only the full sign-off does. R19, ``make signoff`` as one
-command from a clean clone of 6db9ec8 with an empty build folder and
-``HOME`` at the Makefile's 8 threads, had not finished when this record was
-written: it started at 14:17 UTC and was in its detailed route at 15:50.
+R19 ran ``make signoff`` as one command from a clean clone of 6db9ec8 with an
+empty build folder and ``HOME``, at the Makefile's 8 threads, with CI beside it
+for its first 22 minutes. It ended with exit status 0 in 3 h 5 min (R18:
+1 h 31 min; its detailed route alone took about 1.5 h, and why it ran so much
+longer was not traced), peak 21.2 GB, in ``SIGNOFF PASS dpe: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``, with ``gatesim`` at 24 of 24
+(the ``far`` run among them on the synthesized and on the final netlist),
+``bench`` 12 of 12 runs, mutants 29 of 30 and 20 of 20, and ``record`` 17 of
+17: every figure of ``runs/signoff.csv`` repeats (setup +11.4 ps, hold
++9.1 ps, 55,470 synthesized cells, 67.12 mW, 310,877 um). Its ECO made the
+swap of R18 (one RVT scan-flop clone to LVT for slew) and routed 6 nets in a
+second round after a pin without access point, with no router violation.
+Every own check passed: four-state reset, reset paths on the RTL, the
+synthesized netlist and the routed database, latency (38 cycles, 0.870 ms),
+clone list (126 clones of 101 flops, the list of R17 line for line), fanout,
+Vt mix (SLVT 1.45% of 55,717), scan shift, floorplan, clock report (``clk``
+mean 268.5 ps at SS) and port skew. ``make views`` was not run on R19, and no
+release was cut.
 
 5 Open
 ======
 
-- The ``far`` run has not run on the netlists (section 4).
 - The ``far`` frame has one set of ranges and no flagged pixel. Ranges between
   14,990 and 159,889 quarter-millimeters stream in no run, so bits 14 to 16 of
   ``d_f`` are set there only by the ``far`` frame's distances.

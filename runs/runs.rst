@@ -74,10 +74,11 @@ R17   866367f   glob. route  3      +15.0     0.0       +16.0      0         n/a
 R17   866367f   det. route   3      +11.4     0.0       +9.1       0         0    8,107       release-1.2.1.rst
 R17   a41222f   ECO          3      +11.4     0.0       +9.1       0         0    8,107       release-1.2.1.rst
 R18   8fb0d2f   ECO          3      +11.4     0.0       +9.1       0         0    8,107       release-1.2.1.rst
+R19   6db9ec8   ECO          3      +11.4     0.0       +9.1       0         0    8,107       bench-far.rst
 ====  ========  ===========  =====  ========  ========  =========  ========  ===  ==========  =================
 
 The routed rows of R1, R3, R4 and R6 and the ECO rows of R3E, R6E, R8, R9,
-R10E, R12E, R13, R9R, R6R, R14, R15, R16, R17 and R18 give the sign-off figures (``signoff run`` with
+R10E, R12E, R13, R9R, R6R, R14, R15, R16, R17, R18 and R19 give the sign-off figures (``signoff run`` with
 extracted parasitics, slow corner for setup and fast corner for hold, both
 modes). The ECO of R15 made no edit, and its row gives S15, the sign-off of its
 database at commit 06a6eb7. The ECO of R17 at 866367f made no edit and its

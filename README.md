@@ -50,9 +50,12 @@ every run of 1.2.1; it fails the `far` run, as do the second and third
 copies cut alike (record `runs/bench-far.rst`). The RTL, constraints and flow
 are those of release 1.2.1, whose layout and sign-off stand. At 6db9ec8 the
 bench passes 12 of 12 runs, the mutants 29 of 30 and 20 of 20, and coverage
-reaches 99.54% of lines and 98.38% of branches; the `far` run has not yet run
-on the synthesized and routed netlists, since the full sign-off of 6db9ec8
-(R19) had not finished at this commit.
+reaches 99.54% of lines and 98.38% of branches. R19, `make signoff` as one
+command from a clean clone of 6db9ec8, ended in `SIGNOFF PASS dpe: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`, the `far` run passing on
+the synthesized and routed netlists, every figure of `runs/signoff.csv`
+repeated and every own check passing; `make views` was not run on it and no
+release was cut.
 
 Release 1.2.1 mends one fault of release 1.2: a write abandoned by an
 `hresetn` assertion in its data phase could be performed with the data that
@@ -140,7 +143,7 @@ commit a5c82d4, given where a target compares with them.
 
 | Target | Required | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact to the reference model | the eleven runs of release 1.2.1 pass on the RTL and on the synthesized and routed netlists; the `far` run, added at 6db9ec8, passes on the RTL and has not run on the netlists | S17 bench and gatesim, R17; `make mutants` and CI at 6db9ec8 | met on the RTL; `far` on the netlists not run |
+| Function | bit-exact to the reference model | every bench run, the `far` run of 6db9ec8 among them, passes on the RTL and on the synthesized and routed netlists | R19 bench and gatesim, 6db9ec8 (S17 alike with 11 runs) | met |
 | Reset at the ports | no port accepts a transfer while the logic behind it is in reset (interface, section 5.4) | no beat or point at any `clk` edge after the `rst_n` assertion; a table write answered with OKAY is in the table; no path without a flip-flop from the `hresetn` assertion to the AHB request and hold flops; a transfer after an `hresetn` release is performed or gets ERROR; a write abandoned by `hresetn` in its data phase is performed with its own data or not at all, never with the data of a master in reset (294 assertions, 0.25 ns apart) | S17 bench (`core_reset`, `ahb_reset`) and gatesim; `make reset-paths` on R17 | met |
 | Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps at SS, +189.5 ps at TT | S17 slack, R17 | met |
 | Setup before the ECO | met at SS on the routed, extracted database | +11.4 ps (R15: +21.2 ps); the ECO swapped one flop to low Vt for slew and changed no timing | ECO stage extraction, R17 | met |
@@ -167,7 +170,7 @@ commit a5c82d4, given where a target compares with them.
 | Reset | no control output unknown after reset | none unknown | `make reset-x` in S17 | met |
 | Floorplan | pin sides, keep-outs, macro orientation, chains, layers | all pass | `make check-floorplan` on R17's placement | met |
 | Size | about 50,000 placed cells | 54,153 placed before the tree, 55,812 routed (R15: 55,313 routed) | R17 placement, S17 | recorded |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20, with 12 runs | `make mutants` at 6db9ec8 (S17: alike with 11 runs) | met |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20, with 12 runs | R19 and `make mutants` at 6db9ec8 (S17: alike with 11 runs) | met |
 | Coverage | 90% of lines and branches | 99.54% lines, 98.38% branches, with 12 runs | `make coverage` at 6db9ec8 (S17: alike with 11 runs) | met |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | both pass | S17 equiv and rtl, R17 | met |
 | Carry trees | equal to the stock adders | 67 modules proved (`make carry-equiv`) | CI, b66fec9 | met |
@@ -221,9 +224,7 @@ commit a5c82d4, given where a target compares with them.
 - A register write takes typically 7 `hclk` cycles since release 1.2.1, one
   more than a read, because the write is launched one edge after its data is
   taken.
-- The `far` run has not run on the synthesized and routed netlists: the full
-  sign-off of commit 6db9ec8 (R19) had not finished at this commit. Its frame
-  has one set of ranges and no flagged pixel, and ranges between 14,990 and
+- The `far` frame has one set of ranges and no flagged pixel, and ranges between 14,990 and
   159,889 quarter-millimeters stream in no run (record `runs/bench-far.rst`).
 - The bench runs at 3 lanes only. The idle-abort time at 4 lanes in the
   interface (43 core cycles) comes from a simulation of the RTL at `LANES = 4`
