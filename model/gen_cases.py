@@ -5,6 +5,8 @@
 
 import argparse
 import cmath
+import collections
+import itertools
 import math
 import os
 import random
@@ -651,8 +653,8 @@ FAR_HEIGHT      = 4
 
 def far_config():
     consistent = wrap_hypotheses(FAR_RANGES, dm.DISTANCE_MAX + 1)
-    wraps = [tuple(n * r for n, r in zip((n0, n1, n2), FAR_RANGES))
-             for n0 in (0, 1) for n1 in (0, 1) for n2 in (0, 1)]
+    wraps = [tuple(n * r for n, r in zip(counts, FAR_RANGES))
+             for counts in itertools.product((0, 1), repeat=dm.FREQUENCIES)]
     hypotheses = consistent + [offsets for offsets in wraps if offsets not in consistent]
     hypotheses += hypotheses[:dm.HYPOTHESES - len(hypotheses)]
     assert len(hypotheses) == dm.HYPOTHESES
@@ -688,19 +690,16 @@ def far_case():
 
 
 def far_coverage(config, tables, frame, points):
-    hits = {}
-    for r, row in enumerate(frame):
+    hits = collections.Counter()
+    for row in frame:
         for c, samples in enumerate(row):
             result = dm.depth_pixel(samples, c, config, tables)
             offsets = config.hypotheses[result.hypothesis]
             for f in range(dm.FREQUENCIES):
-                name = "winning d_%d at 2^17 or more" % f
-                hits[name] = hits.get(name, 0) + int(result.distances[f] >= 1 << 17)
-                name = "winning c_%d at 2^18 or more" % f
-                hits[name] = hits.get(name, 0) + int(result.distances[f] + offsets[f] >= 1 << 18)
+                hits["winning d_%d at 2^17 or more" % f] += result.distances[f] >= 1 << 17
+                hits["winning c_%d at 2^18 or more" % f] += result.distances[f] + offsets[f] >= 1 << 18
             for h in range(4):
-                name = "hypothesis %d wins" % h
-                hits[name] = hits.get(name, 0) + int(result.hypothesis == h)
+                hits["hypothesis %d wins" % h] += result.hypothesis == h
     return hits
 
 
