@@ -92,8 +92,13 @@ Every own check passed: four-state reset, reset paths on the RTL, the
 synthesized netlist and the routed database, latency (38 cycles, 0.870 ms),
 clone list (126 clones of 101 flops, the list of R17 line for line), fanout,
 Vt mix (SLVT 1.45% of 55,717), scan shift, floorplan, clock report (``clk``
-mean 268.5 ps at SS) and port skew. ``make views`` was not run on R19, and no
-release was cut.
+mean 268.5 ps at SS) and port skew. The layout and clock-tree pictures of R19
+(``make picture`` and ``make picture-clock`` on its routed database after the
+ECO) equal ``runs/route-17.png`` and ``runs/clock-17.png`` pixel for pixel
+(ImageMagick ``compare -metric AE``: 0 pixels differ), and its clone list,
+latency table and clock report give the figures of the excerpts in ``runs/``,
+so those stand for R19 and no new picture or excerpt is committed. ``make
+views`` was not run on R19, and no release was cut.
 
 5 Open
 ======
