@@ -281,8 +281,9 @@ lock,design,bench,mutants` and `--only coverage`, the latency and four-state
 reset checks, the flow through placement, the reset-path check of the RTL and
 the synthesized netlist, `signoff run --early` on the placed
 database, the floorplan and scan check, and the fanout and Vt checks. From a
-clean clone of commit 6db9ec8 with an empty `HOME` it passed in 22 min 27 s,
-with a flow run beside it (8fb0d2f: 11 min 39 s).
+clean clone of commit fe72105 with an empty `HOME` it passed in 29 min 36 s,
+run alone; at 6db9ec8 it passed in 22 min 27 s with a flow run beside it, and
+at 8fb0d2f in 11 min 39 s. Why the later runs took longer was not traced.
 
 ## Make targets
 
